@@ -1,0 +1,15 @@
+// ------------------------------------------------------------------
+// clock_buf.sv    Fixed clock buffer cell for a generated clock
+// ------------------------------------------------------------------
+
+module clock_buf (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  BUFx4_ASAP7_75t_R u_cell (
+    .A (clk_in),
+    .Y (clk_out)
+  );
+
+endmodule

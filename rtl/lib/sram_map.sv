@@ -1,0 +1,23 @@
+// ------------------------------------------------------------------
+// sram_map.sv    Segment map macro, 64 entries of 28 bits
+// ------------------------------------------------------------------
+
+module sram_map (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [5:0]  addr,
+  input  logic [27:0] wdata,
+  output logic [27:0] rdata
+);
+
+  fakeram7_64x28 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
