@@ -1,0 +1,198 @@
+// ------------------------------------------------------------------
+// bank_arbiter.sv    One-cycle grant or stall of six requests
+// ------------------------------------------------------------------
+
+module bank_arbiter
+  import nilgai_rf_pkg::*;
+#(
+  parameter int NUM_BANKS = 8
+) (
+  input  logic                           clk,
+  input  logic                           rst_n,
+
+  // Port registers
+  input  logic [REQ_PORTS-1:0]           port_valid,
+  input  logic [REQ_PORTS*NUM_BANKS-1:0] port_bank,
+  input  logic [REQ_PORTS-1:0]           port_range_ok,
+  input  logic [REQ_PORTS-1:0]           port_group_stall,
+
+  // Map operation
+  input  logic                           map_valid,
+  input  logic [NUM_BANKS-1:0]           map_bank,
+  output logic                           map_grant,
+
+  // Outcome
+  output logic [REQ_PORTS-1:0]           stall,
+  output logic [REQ_PORTS-1:0]           access_grant,
+  output logic [REQ_PORTS-1:0]           range_grant
+);
+
+  localparam int P = REQ_PORTS;
+
+  // Port q beats port p where rank[q][p] is set. The matrix is built
+  // from the next pointer and mark one cycle early, so the stall path
+  // sees only a register here.
+  function automatic logic [P*P-1:0] rotation_rank(input logic [P-1:0] pointer);
+    logic [P*P-1:0] rank;
+    rank = '0;
+    for (int i = 0; i < P; i++) begin
+      for (int q = 0; q < P; q++) begin
+        for (int p = 0; p < P; p++) begin
+          if (pointer[i] && (((q - i + P) % P) < ((p - i + P) % P))) begin
+            rank[q*P+p] = 1'b1;
+          end
+        end
+      end
+    end
+    return rank;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Priority state
+  // ------------------------------------------------------------------
+
+  logic [P-1:0]   pointer_q;
+  logic [P*P-1:0] rotation_q;
+  logic [P*P-1:0] rank_q;
+  logic           mark_valid_q;
+  logic [P-1:0]   mark_q;
+  logic [NUM_BANKS-1:0] map_hold_q;
+
+  // ------------------------------------------------------------------
+  // Map operation
+  // ------------------------------------------------------------------
+
+  logic [NUM_BANKS-1:0] bank_blocked;
+
+  assign map_grant    = map_valid & ~(|(map_bank & map_hold_q));
+  assign bank_blocked = map_hold_q | (map_bank & {NUM_BANKS{map_grant}});
+
+  // ------------------------------------------------------------------
+  // Group stall, range and bank hold
+  // ------------------------------------------------------------------
+
+  logic [P-1:0] group_stalled;
+  logic [P-1:0] in_range;
+  logic [P-1:0] held;
+  logic [P-1:0] contender;
+
+  always_comb begin
+    for (int p = 0; p < P; p++) begin
+      group_stalled[p] = port_valid[p] & port_group_stall[p];
+      in_range[p]      = port_valid[p] & ~port_group_stall[p] & port_range_ok[p];
+      range_grant[p]   = port_valid[p] & ~port_group_stall[p] & ~port_range_ok[p];
+      held[p]          = |(port_bank[p*NUM_BANKS +: NUM_BANKS] & bank_blocked);
+      contender[p]     = in_range[p] & ~held[p];
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Bank conflicts
+  // ------------------------------------------------------------------
+
+  logic [P-1:0] lost;
+
+  always_comb begin
+    for (int p = 0; p < P; p++) begin
+      lost[p] = 1'b0;
+      for (int q = 0; q < P; q++) begin
+        if (q != p) begin
+          lost[p] = lost[p]
+                  | (rank_q[q*P+p]
+                     & contender[q]
+                     & (|(port_bank[q*NUM_BANKS +: NUM_BANKS] & port_bank[p*NUM_BANKS +: NUM_BANKS])));
+        end
+      end
+    end
+  end
+
+  assign access_grant = contender & ~lost;
+  assign stall        = group_stalled | (in_range & held) | (contender & lost);
+
+  // ------------------------------------------------------------------
+  // Starvation mark
+  // ------------------------------------------------------------------
+
+  // The first conflict loser in rotating order is marked. The pointer
+  // has no mark in it, so rotation_q alone gives that order.
+  logic [P-1:0] conflict_lost;
+  logic [P-1:0] mark_pick;
+  logic         mark_valid_next;
+  logic [P-1:0] mark_next;
+
+  assign conflict_lost = contender & lost;
+
+  always_comb begin
+    for (int p = 0; p < P; p++) begin
+      mark_pick[p] = conflict_lost[p];
+      for (int q = 0; q < P; q++) begin
+        if (q != p) begin
+          mark_pick[p] = mark_pick[p] & ~(conflict_lost[q] & rotation_q[q*P+p]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    mark_valid_next = mark_valid_q;
+    mark_next       = mark_q;
+    if (mark_valid_q) begin
+      if (|(access_grant & mark_q)) begin
+        mark_valid_next = 1'b0;
+      end
+    end else if (|conflict_lost) begin
+      mark_valid_next = 1'b1;
+      mark_next       = mark_pick;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Rank for the next cycle
+  // ------------------------------------------------------------------
+
+  logic [P-1:0]   pointer_next;
+  logic [P*P-1:0] rotation_next;
+  logic [P*P-1:0] rank_next;
+
+  assign pointer_next  = {pointer_q[P-2:0], pointer_q[P-1]};
+  assign rotation_next = rotation_rank(pointer_next);
+
+  always_comb begin
+    for (int q = 0; q < P; q++) begin
+      for (int p = 0; p < P; p++) begin
+        if (mark_valid_next && mark_next[q]) begin
+          rank_next[q*P+p] = (q != p);
+        end else if (mark_valid_next && mark_next[p]) begin
+          rank_next[q*P+p] = 1'b0;
+        end else begin
+          rank_next[q*P+p] = rotation_next[q*P+p];
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // State registers
+  // ------------------------------------------------------------------
+
+  localparam logic [P-1:0] POINTER_RESET = P'(1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer_q    <= POINTER_RESET;
+      rotation_q   <= rotation_rank(POINTER_RESET);
+      rank_q       <= rotation_rank(POINTER_RESET);
+      mark_valid_q <= 1'b0;
+      mark_q       <= '0;
+      map_hold_q   <= '0;
+    end else begin
+      pointer_q    <= pointer_next;
+      rotation_q   <= rotation_next;
+      rank_q       <= rank_next;
+      mark_valid_q <= mark_valid_next;
+      mark_q       <= mark_next;
+      map_hold_q   <= map_bank & {NUM_BANKS{map_grant}};
+    end
+  end
+
+endmodule
