@@ -1,0 +1,191 @@
+=======================
+Nilgai-RF Design Review
+=======================
+
+1. Findings
+-----------
+
+The architecture of Nilgai-RF was reviewed against its requirements before
+design work began. Each finding below is a fault shown by working a concrete
+case through the plan, step by step or by arithmetic. Rows DR-1 to DR-10
+come from the first review and rows DR-11 to DR-13 from a second review of
+the plan. Every fix is part of the Nilgai-RF Specification and the Nilgai-RF
+Interface. The last column names the test, model or run that covers the
+case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A donor warp that keeps reading a register it keeps always has
+       accesses between R1 and R4. A drain count per warp then never reaches
+       zero, and the growing group waits for ever.
+     - high
+     - Donor table entries are lowered as soon as the request passes its
+       check, so later accesses to the lost segments fail the range check.
+       The drain waits only for accesses granted before the lowering, which
+       leave within four cycles.
+     - Pipeline model (deadlock). Bench run ``realloc`` with a donor reading
+       in every cycle of a grow.
+   * - DR-2
+     - From reset, warps 0 to 3 shrink to 6 segments, which frees slots in
+       banks 6, 7, 0, 1 and 2 only. Growing warps 4 and 5 to 12 segments
+       needs slots in banks 4 and 5. The total count passes, and the grow
+       waits for ever because no other request is taken meanwhile. A request
+       for 33 segments overflows the two-bit field and makes registers 0 to
+       3 alias registers 128 to 131.
+     - high
+     - At the take, a request is refused with ``alloc_error`` and no change
+       unless the segment count is at most 4B, the warp count is at least 1,
+       the group ends at warp 63 or below, and in each bank the need is at
+       most the free slots plus the request's own release. A shrink ends
+       only when its slots are on the free lists.
+     - Message model (deadlock, ownership). Bench run ``refused`` with one
+       case for each refusal condition.
+   * - DR-3
+     - A slice returns one slot per cycle. Map clears of one warp in banks 6
+       and 7 granted in one cycle reach R4 together, and one freed slot is
+       lost for good.
+     - medium
+     - One returned slot per bank (``map_ret_valid`` and ``map_ret_slot`` per
+       bank). Map operations are also issued at most one per cycle.
+     - Bench run ``realloc`` with a shrink that clears segments in every
+       bank, followed by a read of every ``FREE_COUNT[b]``.
+   * - DR-4
+     - Write data is registered at the end of R0 but written at the end of
+       R4. Writes W1 to W4 on port 0 in cycles 0 to 3 would all store the
+       data of W4.
+     - medium
+     - A four-stage write data pipeline per port in the slice (1,024 flops),
+       counted in the slice's area and power.
+     - Bench run ``workload`` (sustained traffic) with back-to-back writes
+       to different banks, read back and compared.
+   * - DR-5
+     - The kit's model of ``fakeram_256x128`` merges a write into the old
+       word (0x0F then 0xF0 reads 0xFF), so every overwrite and every March
+       element that writes 0 over 1 fails. ``fakeram7_64x28`` has an empty
+       model, so every map read gives slot 0.
+     - high
+     - The project's own models of both macros, in which a write replaces
+       the word, used in RTL and netlist simulation and named to sign-off.
+     - Overwrite cases in the bench runs. BIST simulation on the final
+       netlist.
+   * - DR-6
+     - After BIST the maps hold the default allocation, but the allocation
+       table and free lists do not. A warp grown to 12 segments still passes
+       the range check on its new segments, whose fields are now invalid,
+       and its writes reach another warp's slot.
+     - high
+     - A BIST start lowers ready, empties the pipeline and ends an active
+       reallocation with ``alloc_error``. The end of BIST resets the
+       allocation state as a core reset does and initializes the maps. A
+       slice drops any access through an invalid field.
+     - Bench run ``bist``, which reallocates, runs BIST and then accesses
+       every warp.
+   * - DR-7
+     - Leaving shift with the clocks stopped and no reset leaves shifted
+       data in every flop (ready, grant valid and ``csr_ack`` can be 1).
+       Shifting also toggles the macros' enables and writes random words
+       into banks and maps.
+     - medium
+     - Shift is left only with all three resets asserted and the clocks
+       running. Every macro's chip enable is held low while ``test_mode`` is
+       1.
+     - Scan shift simulation followed by a reset and a functional access,
+       with a check that no macro is written during shift.
+   * - DR-8
+     - The stall path has about 300 ps of logic once clock to output,
+       port-register skew, OCV and the pin buffer are paid. Bank
+       computation, table lookups, a seven-way rotating priority and the
+       stall select in R1 take about 16 gate levels, 560 ps in RVT.
+     - high
+     - Everything that depends on one request (bank one-hot, field, range
+       check, group stall, modulo and division by B) is computed from the
+       pins in R0 and registered. R1 keeps only conflicts, priority and
+       stall.
+     - Placed timing of the stall outputs at SS. Sign-off setup in ``func``
+       at SS.
+   * - DR-9
+     - With slice supply pins over the macros only, the data strip's 2 mW
+       travels about 30 um on M5 straps and drops 4.6 to 8.2 mV, over a
+       slice share of 0.5% (3.5 mV). The top needs only about 5 mV of its
+       share.
+     - medium
+     - Slice supply pins on M6 over the macros, the channels and both
+       strips. The 2.4% drop is shared as 1.4% for the top and 1.0% for the
+       slice.
+     - Sign-off IR at both levels. Shift-mode IR script.
+   * - DR-10
+     - The keep-out spans about 564 to 604 um of a 935 um die, which is
+       local x 91 to 131 um of slice 2. A control pin at local x 100 um is
+       west of the slice's centre and still lies under the keep-out.
+     - medium
+     - Control pins lie in a window that ends 10 um short of the keep-out as
+       seen from slices 2 and 6 (78.5 um of local x with the current
+       estimate).
+     - Floorplan check of the pin window against the placed keep-out.
+   * - DR-11
+     - From reset, warps 4 to 11 shrink to 4 segments, which frees four
+       slots in every bank. Warps 0 to 3 then grow to 16 segments. Nothing
+       drains and the slots are free, so a stall that waits only for these
+       has already ended, while 32 map sets still run before the table is
+       raised. A write by warp 0 to register 32 in that time fails the
+       range check, is discarded without a stall and is lost. A write
+       stalled during a drain and replayed during the map sets is lost in
+       the same way.
+     - high
+     - Every request of a growing warp is stalled from the take of the
+       reallocation until its map sets have been granted and its table
+       entry raised.
+     - Bench run ``realloc`` with grower writes during the map sets, read
+       back afterwards. Pipeline model. Message model.
+   * - DR-12
+     - The test clock divider starts on one ``test_clk`` edge or the next,
+       depending on where the release of ``test_rst_n`` falls, which moves
+       every phase by 1.25 ns and shows at no port. A tester that drops
+       ``scan_en`` 4.4 ns after a phase 0 edge then meets a late phase 3
+       edge at 5 ns, and slices 3 and 7 capture instead of making their
+       last shift. A simulation with a fixed reset alignment does not show
+       it.
+     - medium
+     - ``shift_ph0`` is brought out on the west pin ``test_ph0_out``, and
+       ``scan_en``, ``scan_in`` and ``scan_out`` are specified and
+       constrained against it.
+     - Scan shift simulation with both divider start alignments. Sign-off
+       timing in ``shift``. Floorplan check of the ``test_ph0_out`` pin on
+       the west edge.
+   * - DR-13
+     - Read ports 0, 1 and 2 use one bank. Port 1 is stalled in cycle 2 and
+       from then on competes only in even cycles. Port 0 requests in every
+       even cycle and port 2 in every odd one. With either usual form of
+       rotating priority, port 0 beats port 1 in every even cycle, so port
+       1 waits as long as this traffic lasts.
+     - high
+     - One conflict-stalled port is marked and wins every conflict on its
+       bank until it is granted a bank access, and then the next stalled
+       port is marked. The bound on waiting is stated in the Nilgai-RF
+       Interface, section 3.2.
+     - Bench run ``conflicts`` with the three-port pattern. Pipeline model
+       (fairness bound).
+
+2. Points without a failing case
+--------------------------------
+
+The review raised four further points that it could not show as faults.
+They were taken into the plan as decisions:
+
+- Grant order is not presentation order, and the Nilgai-RF Interface says
+  so in section 3.3.
+- The grant broadcast along about 900 um of spine may have little margin in
+  RVT. A register stage halfway along the spine is allowed, which makes the
+  read latency 7 cycles.
+- The macros' 55 ps hold would need over a thousand hold buffers per slice,
+  so the macros are clocked early by useful skew instead.
+- SLVT repeaters and the arbiter may bring the top near the 25% SLVT limit.
+  The SLVT share is measured from the first placement.

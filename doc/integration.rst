@@ -1,0 +1,152 @@
+===========================
+Nilgai-RF Integration Notes
+===========================
+
+1. Block
+--------
+
+Nilgai-RF (``nilgai_rf``) is the vector register file of one streaming
+multiprocessor, and every multiprocessor of the chip places one. It is
+delivered as a hardened top level that contains eight placements of the
+hardened slice ``rf_slice``. The chip sees only the top level. Its ports and
+their behaviour are specified in the Nilgai-RF Interface, and its sizes,
+budgets and floorplan in the Nilgai-RF Specification.
+
+The outline and power figures below are estimates from the specification
+until the first floorplan and power run. The hand-off LEF and the sign-off
+reports of a build carry the real figures.
+
+2. Outline and pins
+-------------------
+
+The estimated outline is 916 x 322 um. Slices 0 to 3 (lanes 0 to 15) form
+the north row and slices 4 to 7 (lanes 16 to 31) the south row, with the
+spine between them. Each data pin lies on the die edge next to the slice
+that serves its lanes. The pin edges are listed below.
+
+=====  =====  ==============================================================
+Edge   Pins   Ports
+=====  =====  ==============================================================
+West   241    ``clk``, ``rst_n``, all ``rd_req_*``, ``rd_rsp_valid``, ``rd_rsp_error``, ``wr_req_valid``, ``wr_req_warp``, ``wr_req_reg``, ``wr_req_ready``, ``wr_req_stall``, all ``alloc_*`` and ``csr_*``, ``test_clk``, ``test_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[71:64]``, ``scan_out[71:64]``, ``test_ph0_out``
+North  3,136  Bits [511:0] of ``rd_rsp_data0..3`` and ``wr_req_data0, 1``, ``scan_in[31:0]`` and ``scan_out[31:0]``
+South  3,136  Bits [1023:512] of ``rd_rsp_data0..3`` and ``wr_req_data0, 1``, ``scan_in[63:32]`` and ``scan_out[63:32]``
+East   0
+=====  =====  ==============================================================
+
+The block routes signals on M1 to M7 and its power mesh on M8 and M9, so no
+chip wiring can cross it. The north and south data buses should be driven
+and received by the operand collectors and the writeback logic placed along
+those edges.
+
+3. Clocks
+---------
+
+The block takes three clocks, all on the west edge and asynchronous to each
+other. They are listed below.
+
+==============  ==========  ===============================================
+Clock           Period      Source
+==============  ==========  ===============================================
+``clk``         0.943 ns    Core clock of the multiprocessor
+``csr_clk``     10 ns       Clock of the chip's configuration register bus
+``test_clk``    1.25 ns     Test clock from the chip's test controller
+==============  ==========  ===============================================
+
+The block divides ``test_clk`` by four into the shift phases ``shift_ph0``
+to ``shift_ph3`` (5 ns, rising edges 1.25 ns apart). Slices k and k+4 shift
+on phase k and the top's own registers on phase 0. The divider starts on one
+``test_clk`` edge or the next after ``test_rst_n`` is released, so the
+tester takes the phase from ``test_ph0_out``, which carries ``shift_ph0`` to
+a west pin. ``scan_en`` and ``scan_in`` change, and ``scan_out`` is
+strobed, between 3.75 ns and 5 ns after a rising edge of ``test_ph0_out``.
+
+4. Resets and sequences
+-----------------------
+
+Each clock has its own active-low reset (``rst_n``, ``csr_rst_n`` and
+``test_rst_n``). Each is asserted asynchronously and released through two
+synchronizer stages on its own clock. A reset reaches every flop of its
+domain within four rising edges of its clock, which is therefore the
+shortest reset pulse. The sequences below are required.
+
+Start in functional mode:
+
+1. Run all three clocks with ``test_mode`` and ``scan_en`` at 0.
+2. Assert all three resets for at least four rising edges of each clock,
+   then release them in any order.
+3. Wait for ``rd_req_ready`` or for bit 0 of ``STATUS``. The ports open 72
+   ``clk`` cycles after the internal release of ``rst_n``.
+
+Enter scan shift:
+
+1. Stop the clocks or assert all three resets.
+2. Set ``test_mode`` and ``scan_en`` to 1.
+3. Run ``test_clk`` with ``test_rst_n`` released, and align the tester to
+   ``test_ph0_out``.
+
+Leave scan shift:
+
+1. With all three clocks running, assert ``rst_n``, ``csr_rst_n`` and
+   ``test_rst_n``.
+2. Set ``scan_en`` and then ``test_mode`` to 0.
+3. Hold the resets for at least four further rising edges of each clock,
+   then release them.
+
+This order is required because the scan flops have no asynchronous reset
+and keep the shifted data until a reset is clocked in.
+
+Run BIST through the register port by writing 1 to bit 0 of ``BIST_CTRL``,
+then poll ``STATUS`` until bit 2 is 0, and read bit 5 and the
+``BIST_FAIL[s]`` registers. BIST takes about 5,120 ``clk`` cycles
+(4.8 us), and the register file's contents and allocation are lost.
+
+5. Power
+--------
+
+The block has one supply, ``VDD``, and one ground, ``VSS``, with no power
+domains. Both are pins on the M9 mesh that covers the whole block. The
+chip's ``VDD`` and ``VSS`` bumps must alternate on a 50 um pitch over the
+block, which gives about 18 x 6 bump sites on the estimated outline. The
+block's static drop is measured from these bumps, so the drop in the
+package and the bumps belongs to the chip.
+
+The macro power in the conflict-free workload is about 134.4 mW, an estimate
+built from 2.5 mW for each ``fakeram_256x128`` and 0.3 mW for each
+``fakeram7_64x28`` accessed in every cycle. The power of the cells and
+clock trees comes from the sign-off power run of a build. In scan shift the
+macros are disabled and the power comes from the flops and clock trees of
+all four phases.
+
+6. Keep-out
+-----------
+
+The block leaves a 40 x 40 um area free for the multiprocessor's thermal
+diode and process monitor. It is centred on the spine's centre line, 5/8 of
+the die width from the west edge, at (572.5, 161) um from the block's lower
+left corner on the estimated outline. It holds no cells of the block and no
+block routing on M1 to M7. The block's M8 and M9 power mesh passes over it.
+The diode, the monitor and their wiring are placed by the chip. The block
+leaves no routing path from the keep-out to its edge, so the way these
+devices connect must be settled with chip integration.
+
+7. Hand-off views
+-----------------
+
+``make handoff`` builds the hand-off views of both levels from a clean
+checkout and writes them under ``build/handoff/``. No view is committed.
+The views, for the top and for the slice, are listed below.
+
+=========  ======================================  =================================================
+View       One for each                            Content
+=========  ======================================  =================================================
+GDS        level                                   Layout. The top's GDS contains the eight slices.
+LEF        level                                   Abstract with outline, pins and obstructions
+Liberty    level and corner (slow, fast, typ)      Timing view
+Netlist    level                                   Verilog of the routed design
+SPEF       level and corner (slow, fast, typ)      Extracted parasitics
+SDC        level and mode (``func``, ``shift``)    Constraints
+=========  ======================================  =================================================
+
+The corners are slow (SS, 0.63 V, 100 C), fast (FF, 0.77 V) and typical
+(TT, 0.70 V). Each Liberty view is written in a session with one corner
+loaded.

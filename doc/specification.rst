@@ -1,0 +1,525 @@
+=======================
+Nilgai-RF Specification
+=======================
+
+1. Design
+---------
+
+Nilgai-RF is the vector register file of one streaming multiprocessor. It
+holds 256 KB for up to 64 warps and serves four 1,024-bit reads and two
+1,024-bit writes in every cycle of a 943 ps clock (1.06 GHz) in ASAP7.
+Registers are allocated to warps in segments, and a reallocation controller
+moves segments from shrinking warps to growing warps while the block runs.
+
+The block is built in two levels. The partition ``rf_slice`` holds four
+lanes (128 bits of every register), eight banks, eight map macros, the
+crossbar between banks and ports, and a memory BIST engine. It is hardened
+once and placed eight times as ``u_slice0`` to ``u_slice7``. The top level
+``nilgai_rf`` holds the request ports, the bank arbiter, the free-slot lists,
+the drain counters, the reallocation controller, the register port, clock
+and reset generation, and the wiring between the slices and the pins.
+
+The sizing parameter ``NUM_BANKS`` (B) is the number of banks in a slice.
+It is 8, and any value from 6 to 10 is legal. Every size in this document is
+given for B = 8. Ports, registers and the rules that apply where requests
+meet are specified in the Nilgai-RF Interface.
+
+The main figures are listed below.
+
+==========================  ==================================================
+Item                        Value
+==========================  ==================================================
+Capacity                    256 KB (8 slices x 8 banks x 256 rows x 128 bits)
+Warps                       64
+Ports                       4 reads and 2 writes of 1,024 bits, 1 reallocation
+Core clock                  943 ps at SS, 0.63 V, 100 C
+Read latency                6 cycles from take to data (limit 8)
+Macros                      64 ``fakeram_256x128`` and 64 ``fakeram7_64x28``
+Planned cells               21,000 per slice, 15,000 in the top, 183,000 in all
+Slice outline               220 x 135 um (estimate, section 9.1)
+Die outline                 916 x 322 um (estimate, section 9.2)
+==========================  ==================================================
+
+2. Storage organization
+-----------------------
+
+A warp register is one 1,024-bit row made of 32 lanes of 32 bits. Slice s
+holds lanes 4s to 4s+3, which are bits [128s+127:128s] of the register. A
+register occupies the same row of the same bank in all eight slices, so the
+eight slices always work on the same address and the top sends one grant to
+all of them.
+
+Registers are grouped into segments of four, and each segment is stored in
+a slot of four consecutive rows of one bank. The bank of a segment follows
+from the warp and the segment number, so consecutive segments of a warp and
+equal segments of consecutive warps fall into different banks. The slot is
+looked up in the map macro that sits beside the bank. The mapping rules are
+listed below.
+
+======================  ========================================================
+Item                    Rule
+======================  ========================================================
+Register index          ``reg``, 8 bits
+Segment                 s = reg[7:2], 0 to 63
+Row within the slot     reg[1:0]
+Bank                    (s + w) mod B for warp w
+Map field               k = s div B, 0 to 3
+Slot                    slot[5:0] from field k of the map entry of warp w in that bank
+Row address             {slot[5:0], reg[1:0]}, 256 rows per bank
+Largest warp            4B segments (128 registers at B = 8)
+Default allocation      B segments per warp, segment s of warp w at slot w of bank (s + w) mod B
+======================  ========================================================
+
+Each map macro holds one 28-bit entry per warp, addressed by the warp. The
+entry has four fields of seven bits. Field k occupies bits [7k+6:7k], with
+its valid bit at 7k+6 and its slot in bits [7k+5:7k]. The B map macros of
+one slice form a map replica, and all eight replicas hold the same contents.
+
+After a core reset every slot is owned by the default allocation and the
+free-slot lists are empty. A group of warps can therefore grow only after
+another group has shrunk. A slice never accesses a bank through a field
+whose valid bit is clear. It drops such an access (a read gives zero data and
+a write does not happen), which the top's range check should already have
+prevented.
+
+2.1 Worked example
+~~~~~~~~~~~~~~~~~~
+
+Warp 5 reads register 22 (binary 0001_0110) after a core reset. The segment
+is s = 5 and the row within the slot is 2. The bank is (5 + 5) mod 8 = 2 and
+the field is 5 div 8 = 0. The default map entry of warp 5 in bank 2 holds
+field 0 = {1, 5}, so the slot is 5 and the row address is 5 x 4 + 2 = 22.
+Every slice reads row 22 of its bank 2, and slice s returns lanes 4s to 4s+3.
+
+Warps 2 and 3 are then shrunk to 3 segments, which frees slots 2 and 3 in
+bank 6 among others, and warp 5 is grown to 12 segments. Bank 6 is taken to
+give it slot 3. Register 37 (binary 0010_0101) of
+warp 5 lies in segment 9, row 1 within the slot. Its bank is
+(9 + 5) mod 8 = 6 and its field is 9 div 8 = 1. The entry of warp 5 in bank
+6 now holds field 0 = {1, 5} for segment 1 and field 1 = {1, 3} for segment
+9, which is the 28-bit value 0x00021C5. The row address is 3 x 4 + 1 = 13.
+
+3. Pipeline
+-----------
+
+Every access passes the same stages, so banks are accessed in grant order.
+Stage R0 is the cycle in which a request is taken. The stages are listed
+below.
+
+=====  ==========  =============================================================
+Stage  Place       Work
+=====  ==========  =============================================================
+R0     top, west   Request registered with its bank one-hot, field, row, range check and group-stall bit, all computed from the pins. Write data into the slice's first data register.
+R1     top, west   Conflicts, map holds, starvation mark and rotating priority. Grant registers loaded, ``*_stall`` driven.
+R2     spine       Grant bundles travel to the grant registers of all eight slices.
+R3     slice       Map macro read at the warp's entry.
+R4     slice       Field select gives the row. Bank read or write. Map write of a map operation.
+R5     slice       Bank word through the read crossbar into the read data register.
+R6     pins        ``rd_rsp_data*``, ``rd_rsp_valid`` and ``rd_rsp_error`` at the outputs.
+=====  ==========  =============================================================
+
+The read latency is 6 cycles from the take to the data, against a limit
+of 8 cycles. The two spare cycles allow up to two further register stages, for
+example halfway along the spine, if a stage cannot be closed. Each added
+stage raises the latency by one.
+
+R1 holds only the logic that needs all six requests at once. The path from
+the port registers through the arbiter to the ``*_stall`` pins has about
+300 ps of logic once clock to output, OCV and the pin buffer are paid, so
+every result that depends on one request alone (including the modulo and
+the division by B) is computed in R0.
+
+A write granted in cycle t writes its bank at the end of cycle t+3, but its
+data was registered at the end of R0. Each write port's data therefore
+passes four registers in the slice, the first loaded at the end of R0 and
+all loaded in every cycle without an enable. The bank write multiplexer
+takes the fourth stage of the granted port. This costs 1,024 flops per
+slice. A read granted in cycle t+1 or later sees
+the new data.
+
+The read data register of each port is loaded in every cycle, with the bank
+word of a read of that port that reached R5, and with zero otherwise. Read
+data is therefore zero in every cycle without a response and for every read
+beyond the warp's allocation.
+
+4. Reallocation
+---------------
+
+A reallocation request sets the segment count of a group of consecutive
+warps. In the group, a warp whose count falls is a donor, a warp whose count
+rises is a grower, and a warp whose count stays is not touched. The
+controller handles one request at a time.
+
+The allocation table holds the segment count (0 to 4B) of every warp, B after
+reset. Each bank has a free list of 64 bits, one per slot, which is empty
+after reset. Drain counters count the accesses of each warp that are between
+R1 and R4.
+
+4.1 Check
+~~~~~~~~~
+
+The request is checked when it is taken, which can take several cycles, and
+nothing changes until the check has passed. The request is refused, and ends
+with ``alloc_done`` and ``alloc_error``, if any of the following holds:
+
+- the segment count exceeds 4B,
+- the warp count is 0,
+- the first warp plus the warp count exceeds 64,
+- in some bank b, the new slots that the growers need exceed the free slots
+  of b plus the slots that this request's own donors release in b.
+
+A request that passes the check can always finish, because no other request
+can take slots while it runs.
+
+4.2 Sequence
+~~~~~~~~~~~~
+
+A request that passed the check runs the steps below.
+
+1. Growers are group-stalled from the take of the request until their table
+   entries are raised. Every request of a grower is stalled, including those
+   to segments that it already owns.
+2. The donors' table entries are lowered at once, so later accesses to the
+   segments they lose fail the range check and reach no bank.
+3. The controller waits until the donor accesses granted before the
+   lowering have passed R4. This takes at most four cycles.
+4. A map clear is issued for every segment that a donor loses, to bank
+   (s + w) mod B and field s div B. Slice 0 returns the old slot on
+   ``map_ret_slot``, and the slot is put on the bank's free list. The
+   controller waits until every slot has been returned.
+5. A map set is issued for every new segment of a grower, with a slot taken
+   from the bank's free list.
+6. The growers' table entries are raised, the group stall ends and
+   ``alloc_done`` is given without ``alloc_error``.
+
+A request with donors only ends after step 4. Map operations are issued at
+most one per cycle. Each is a read-modify-write of one 28-bit entry (read in
+R3, written in R4), so it holds its bank for its own grant cycle and the
+next one.
+
+A core reset ends an active request without ``alloc_done`` and returns the
+allocation state to the default. A BIST start ends it with ``alloc_done``
+and ``alloc_error``, and the end of BIST restores the default allocation in
+any case.
+
+4.3 Examples
+~~~~~~~~~~~~
+
+From reset, warps 4 to 11 shrink from 8 to 4 segments. Each releases its
+segments 4 to 7, and over eight consecutive warps these fall four times into
+every bank, so every bank ends with four free slots. Warps 0 to 3 then grow
+to 16 segments. Each needs its segments 8 to 15, one in every bank, so every
+bank needs four slots and has four free. The request passes, and its 32 map
+sets take at least 32 cycles, during which warps 0 to 3 are stalled.
+
+From reset, warps 0 to 3 shrink to 6 segments, which frees slots in banks 6,
+7, 0, 1 and 2. A following request to grow warps 4 and 5 to 12 segments
+needs a slot in bank 4 and two in bank 5, which have none. It is refused at
+once and nothing changes.
+
+5. Units
+--------
+
+Every unit is one module in one file. SRAMs, clock gates, clock multiplexers
+and synchronizers sit behind wrappers. The units of each level are listed
+below, hardest first.
+
+=====  ===================  ===================================================
+Level  Unit                 Function
+=====  ===================  ===================================================
+top    ``bank_arbiter``     One-cycle grant or stall of six requests and the map operations
+top    ``realloc_ctrl``     Reallocation check and sequence, group stall, map operations
+top    ``free_slot_lists``  Free slots of every bank
+top    ``drain_counters``   Accesses of each warp between R1 and R4
+top    ``request_ports``    Port registers, ready, allocation table lookup
+top    ``grant_bcast``      Grant pipeline along the spine
+top    ``response_pipe``    Response valid and error alignment
+top    ``csr_port``         Register port, handshake synchronization, registers
+top    ``test_clock_gen``   Division of the test clock into four shift phases, clock multiplexers
+top    ``reset_sync``       One per clock domain
+slice  ``read_xbar``        Banks to the four read ports
+slice  ``write_path``       Four-stage write data pipelines, bank write multiplexers
+slice  ``bank_ctrl``        Grant register, map lookup and update, bank control (one per bank)
+slice  ``mbist``            March test of all banks and map macros
+lib    ``sram_bank``        Wrapper of ``fakeram_256x128``
+lib    ``sram_map``         Wrapper of ``fakeram7_64x28``
+lib    ``clock_gate``       Integrated clock gate cell
+lib    ``clock_mux``        Clock multiplexer built from kit cells
+lib    ``clock_buf``        Fixed leaf cell for a generated clock
+lib    ``sync_cell``        Two-stage synchronizer
+=====  ===================  ===================================================
+
+Resets are synchronous everywhere except inside ``reset_sync``, because the
+kit's scan flops have no asynchronous reset. Datapath registers have no
+reset. No latch is used outside the clock gate cell.
+
+6. Clocks, resets and modes
+---------------------------
+
+The clocks are listed below. The SDC clock names equal these names.
+
+================  ============  ========  ====================================================
+Clock             Source        Period    Use
+================  ============  ========  ====================================================
+``clk``           port          0.943 ns  Core, top and slices
+``csr_clk``       port          10 ns     Register port only
+``test_clk``      port          1.25 ns   Shift phase generation
+``shift_ph0..3``  ``test_clk``  5 ns      Scan shift, rising edges at 0, 1.25, 2.5 and 3.75 ns
+================  ============  ========  ====================================================
+
+The three port clocks are asynchronous to each other. The shift phases are
+made by a four-state counter on ``test_clk`` and have a 50% duty cycle.
+
+Each clock domain has its own reset, asserted asynchronously and released
+through its own ``reset_sync`` (two stages). In ``test_mode`` the
+synchronizer output follows its input, so that scan controls it. The effect
+of each reset is listed below.
+
+==============  ===============================================================
+Reset           Effect
+==============  ===============================================================
+``rst_n``       Drops every access in flight, ends any reallocation, returns the allocation table, free lists and drain counters to the default, then initializes the maps. The ports stay closed until the initialization has ended (section 7).
+``csr_rst_n``   Resets the ``csr_clk`` side of the register port handshake only.
+``test_rst_n``  Resets the test clock divider only.
+==============  ===============================================================
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
+``scan_en`` are 1, slices k and k+4 are clocked by ``shift_phk`` and the
+top's own registers by ``shift_ph0``. One clock multiplexer ahead of each
+slice pair's clock pins and one for the top select the clock. A slice
+therefore sees one clock, ``clk``, with a period of 0.943 ns in ``func``
+and 5 ns in ``shift``. ``test_mode`` changes only while the clocks are
+stopped or the block is in reset.
+
+Shift is left with all three resets asserted and the clocks running,
+because the scan flops have no asynchronous reset and hold shifted data.
+Every macro's chip enable is held low while ``test_mode`` is 1, so shifting
+never writes a bank or a map.
+
+7. Map initialization
+---------------------
+
+Map initialization belongs to the slice and has no port. After ``rst_n`` is
+released, and after BIST, each slice writes entry w of all its map macros at
+once, for w = 0 to 63, with field 0 = {1, w} and fields 1 to 3 = 0. This
+writes the default allocation in exactly 64 cycles. The top keeps every port
+not ready for 72 cycles (``INIT_CYCLES``) after its own reset release, which
+covers the slice's reset register and the 64 writes, so no grant is made
+during initialization.
+
+8. Test
+-------
+
+8.1 Scan
+~~~~~~~~
+
+Scan is full. Flops are replaced by scan flops after the floorplan and
+stitched by location after the first global placement, in chains of at most
+500 flops. Each slice has 8 chains and the top has 8 of its own, 72 in all.
+Chains stay inside one level and one shift phase, so no chain crosses a
+phase. Any later chain that does cross one gets a lockup latch at the
+crossing. The test clock divider is left out of the chains, because it
+makes the clocks that shift them. No chain ends on the first stage of a
+synchronizer. ``scan_en`` is distributed by a buffer tree.
+
+The phases and their loads are listed below.
+
+===============  ====================  ======  ==================
+Phase            Rising edge in 5 ns   Chains  Clocks
+===============  ====================  ======  ==================
+``shift_ph0``    0 ns                  24      slices 0 and 4, top
+``shift_ph1``    1.25 ns               16      slices 1 and 5
+``shift_ph2``    2.5 ns                16      slices 2 and 6
+``shift_ph3``    3.75 ns               16      slices 3 and 7
+===============  ====================  ======  ==================
+
+A slice holds 1,536 data flops (1,024 in the write data pipelines and 512
+read data registers) and about 600 control and BIST flops, so its 8 chains
+hold about 270 flops each against the limit of 500. This is a first estimate until the first
+synthesis.
+
+8.2 BIST
+~~~~~~~~
+
+Each slice has one BIST engine (``mbist``) that runs March C- over its 8
+banks and 8 map macros in parallel at the core clock, with an all-zero and
+an all-one background. A failing read compare sets a sticky bit for that
+macro. March C- makes 10 operations per word, so the 256-word banks take
+about 5,120 cycles for both backgrounds (4.8 us), and map
+initialization follows. BIST is started and read through the register port.
+
+When BIST starts, the ports go not ready, the pipeline empties and an
+active reallocation ends with ``alloc_error``. BIST destroys register
+contents and maps, so when it ends the allocation state returns to the
+default as after a core reset, and the maps are initialized again.
+
+9. Floorplan
+------------
+
+The die holds two rows of four slices with the spine between them. The
+north row holds slices 0 to 3 from west to east (lanes 0 to 15). The south
+row holds slices 4 to 7 (lanes 16 to 31), mirrored about the x axis so that
+every slice's control edge faces the spine. The top's logic is placed at the
+west end of the spine, next to the request pins, and the grant trunk runs
+east along the spine with a tap to each slice column.
+
+Inside the slice, the eight banks form one row of four mirrored pairs. The
+two banks of a pair face a logic channel that holds their write
+multiplexers, their part of the read crossbar and their bank control. The
+banks are flipped about the x axis so that their read data pins lie near the
+data strip and their address pins near the control strip. The data strip
+along the north edge holds the write data and read data registers. The
+control strip along the south edge holds the map macros (each below its
+bank, with its pins facing the same channel), the grant registers and the
+BIST engine.
+
+9.1 Slice outline
+~~~~~~~~~~~~~~~~~
+
+The slice outline follows from the macro areas and the cell area at 52%
+utilization, counting macros and cells over the core area. The cell area is
+a first estimate until the first synthesis. The areas are listed below.
+
+=========================  ======  ====================  ============
+Item                       Count   Each                  Area
+=========================  ======  ====================  ============
+``fakeram_256x128``        8       16.72 x 84.0 um       11,235.8 um2
+``fakeram7_64x28``         8       14.63 x 6.0 um        702.2 um2
+Macros                                                   11,938.1 um2
+Cells (first estimate)     21,000                        3,500 um2
+Total                                                    15,438.1 um2
+Core area at 52%                                         29,688.6 um2
+=========================  ======  ====================  ============
+
+The height is set at 135 um, which is the 84.0 um bank row plus about 51 um
+for the data and control strips. The width is then 29,688.6 / 135 = 219.9 um,
+so the outline is 220 x 135 um (29,700 um2, 52.0%). The eight banks take
+8 x 16.72 = 133.8 um of the width, which leaves four logic channels of about
+21.6 um, one in each bank pair.
+
+9.2 Die outline
+~~~~~~~~~~~~~~~
+
+The channels between slices are 12 um, the largest allowed. The spine is
+52 um high, which is the 40 um keep-out plus 6 um of clearance to each slice
+row. The die estimate follows.
+
+==============  ==============================  ===========
+Dimension       Derivation                      Value
+==============  ==============================  ===========
+Width           4 x 220 + 3 x 12                916 um
+Height          2 x 135 + 52                    322 um
+Area            916 x 322                       0.295 mm2
+Macro share     8 x 11,938.1 / 294,952          32%
+==============  ==============================  ===========
+
+The estimate adds no margin at the die edge. The slices' origins are at
+x = 0, 232, 464 and 696 um. The south row spans y = 0 to 135 um, the spine
+y = 135 to 187 um and the north row y = 187 to 322 um.
+
+9.3 Keep-out and control pin window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 40 x 40 um keep-out of the multiprocessor's thermal diode and process
+monitor is centred on the spine's centre line, 5/8 of the die width from the
+west edge. It carries a placement blockage and routing blockages on M1 to
+M7, and M8 and M9 pass over it. The grant trunk divides around it. With the
+estimate, its centre is at (572.5, 161) um and it spans x = 552.5 to
+592.5 um and y = 141 to 181 um.
+
+Slices 2 and 6 start at x = 464 um, so the keep-out covers their local x
+from 88.5 to 128.5 um. A slice's control pins lie in a window at the west
+end of its control edge that ends 10 um short of the keep-out, which is at
+local x = 78.5 um with the estimate. The taps of slices 2 and 6 then clear
+the keep-out.
+
+9.4 Pins
+~~~~~~~~
+
+Requests, responses other than data, the register port and the test ports
+are on the west edge, 241 pins over 322 um (1.3 um apart on average). Lanes
+0 to 15 of the six data buses and the scan ports of slices 0 to 3 are on the
+north edge, and lanes 16 to 31 with the scan ports of slices 4 to 7 on the
+south edge, 3,136 pins on each edge over 916 um. A slice's data edge carries
+768 data pins over 220 um, 0.29 um apart on average, which is six M5
+tracks of 0.048 um.
+
+10. Power grid
+--------------
+
+Slices route and strap on M1 to M6. Their supply pins are M6 straps over the
+macros, the channels and both strips, because the data strip draws about
+2 mW (estimate), which straps over the macros alone would carry too far.
+The top routes signals on M1 to M7, and M7 also carries the vias from M8
+down to the slices' M6 straps. M8 and M9 form a mesh over the whole die,
+fed at VDD and VSS bumps that alternate on a 50 um pitch. The estimated die
+holds about 18 x 6 bump sites.
+
+The macro power is taken as 2.5 mW for each ``fakeram_256x128`` and 0.3 mW
+for each ``fakeram7_64x28`` accessed in every cycle, scaled by the access
+rate of the workload. These figures are estimates. In the conflict-free
+workload a slice makes six accesses per cycle over eight banks, and every
+access reads the map macro of its bank, so each macro is accessed in 0.75
+of the cycles. The macro power follows.
+
+=====================  ==========  ====================  =========  =========
+Macro                  Full rate   At 0.75 of cycles     Per slice  Block
+=====================  ==========  ====================  =========  =========
+``fakeram_256x128``    2.5 mW      1.875 mW              15.0 mW    120.0 mW
+``fakeram7_64x28``     0.3 mW      0.225 mW              1.8 mW     14.4 mW
+Total                                                    16.8 mW    134.4 mW
+=====================  ==========  ====================  =========  =========
+
+In ``shift`` the macros are disabled, and the power comes from the flops
+and the clock trees of all four phases. Shift-mode power and drop are taken
+from the scan shift simulation with random patterns.
+
+The static drop limit is 3% per rail at 1.25 times the peak power of each
+workload, which is 3 / 1.25 = 2.4% at the power that sign-off computes. The
+drops of the two levels add, so the 2.4% is shared as 1.4% for the top and
+1.0% for the slice. At the typical corner's 0.70 V supply these are 9.8 mV
+and 7.0 mV.
+
+11. Timing budgets
+------------------
+
+The budgets at SS with 28 ps of setup uncertainty are derived below. OCV
+derates of 5% come on top, so the path delay allowed is the budget divided
+by 1.05.
+
+=================================================  =================================  ======  ============
+Path                                               Derivation                         Budget  After derate
+=================================================  =================================  ======  ============
+Request pin to port register                       943 - 424 - 28                     491 ps  468 ps
+Port register through arbiter to ``*_stall`` pin   943 - 377 - 28                     538 ps  512 ps
+Write data pin to slice data register              943 - 472 - 28                     443 ps  422 ps
+Slice read data register to pin                    943 - 377 - 28                     538 ps  512 ps
+Map macro to bank address (R4)                     943 - 28 - 240 - 55                620 ps  590 ps
+Bank to read data register (R5)                    943 - 28 - 240 - 55                620 ps  590 ps
+Register port pins                                 10 ns / 2                          5 ns    4.76 ns
+=================================================  =================================  ======  ============
+
+The macros' clock to output is 240 ps (derated) and their setup 55 ps. The
+R5 budget takes the read data register's setup as no larger than the
+macro's, which is conservative. The grant broadcast of R2 crosses about
+900 um of spine in one cycle. A register stage halfway along the spine is
+allowed if it does not close, which makes the read latency 7 cycles.
+
+Hold is checked at FF with 8 ps of uncertainty. The macros need 55 ps of
+hold on every input at every corner (50 ps in a typical-only view, derated),
+on about 1,400 inputs per slice. The macros are clocked ahead of the
+registers that launch into them, by useful skew on their clock pins, instead
+of a hold buffer on each input. R4 and R5 have over 300 ps of setup margin
+to pay for it.
+
+12. Verification
+----------------
+
+The reallocation and replay rules are model-checked in Murphi, in a message
+model and a pipeline model, at the smallest size at which requests collide.
+A transaction-level reference model in SystemVerilog serves the
+testbench's scoreboard. Both macros are simulated with the project's own
+models, in which a write replaces the word and a read with the chip enable
+low gives X, because the kit's model of ``fakeram_256x128`` merges a write
+into the old word and ``fakeram7_64x28`` has no model. These models are named
+to sign-off as the macros' models.
