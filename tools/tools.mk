@@ -1,0 +1,42 @@
+# ------------------------------------------------------------------------------
+# tools.mk    How synthesis, layout, simulation and equivalence run
+# ------------------------------------------------------------------------------
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+THREADS ?= 4
+PYTHON  ?= python3
+
+# ------------------------------------------------------------------------------
+# Tools
+# ------------------------------------------------------------------------------
+
+SYNTH ?= gatesyn
+PNR   ?= laypnr
+SIM   ?= poppy
+EQUIV ?= eqcheck
+
+# ------------------------------------------------------------------------------
+# Synthesis: the SYNTH_* variables of the environment name the design
+# ------------------------------------------------------------------------------
+
+RUN_SYNTH = SYNTH_THREADS=$(THREADS) $(SYNTH) $(TOOLS_DIR)/synth.tcl
+
+# ------------------------------------------------------------------------------
+# Layout: $(call run_pnr,script,log)
+# ------------------------------------------------------------------------------
+
+run_pnr = $(PNR) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1) > /dev/null \
+          && $(TOOLS_DIR)/log_check.sh $(2)
+
+# ------------------------------------------------------------------------------
+# Simulation: $(call run_sim,file list,top,seed)
+# ------------------------------------------------------------------------------
+
+run_sim = $(SIM) sim -f $(1) --top $(2) --seed $(3)
+
+# ------------------------------------------------------------------------------
+# Equivalence: EQUIV_* variables of the environment name the two designs
+# ------------------------------------------------------------------------------
+
+RUN_EQUIV = EQUIV_THREADS=$(THREADS) SYNTH=$(SYNTH) EQUIV=$(EQUIV) $(TOOLS_DIR)/equiv.sh
