@@ -12,10 +12,12 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] interface.sdc]
 
 # ------------------------------------------------------------------------------
-# Scan outputs
+# Scan ports
 # ------------------------------------------------------------------------------
 
-# The chain tails are functional registers in this mode and nothing samples
-# scan_out. A short budget keeps those paths timed without an exception.
+# Scan pins are idle in this mode, and the chain tails are functional
+# registers. Short budgets keep them constrained without an exception.
+set_input_delay  {*}$outside -max 100 [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0   [get_ports scan_in*]
 set_output_delay {*}$outside -max 100 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0   [get_ports scan_out*]
