@@ -1,0 +1,71 @@
+# ------------------------------------------------------------------------------
+# settings.tcl    Slice layout settings by stage
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set site_name           asap7sc7p5t
+set utilization         0.52
+set bank_master         fakeram_256x128
+set map_master          fakeram7_64x28
+
+# Share of the standard-cell area planned for each region
+set share_data_strip    0.40
+set share_channels      0.40
+set share_control_strip 0.20
+
+# Rows shorter than this beside a macro get no tap, so they are dropped
+set row_min_width       14.0
+set tap_distance        25.0
+set tap_master          TAPCELL_ASAP7_75t_R
+set macro_halo_x        1.08
+set macro_halo_y        0.54
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set pin_layer           M3
+set data_ports          {wr_data0 wr_data1 rd_data0 rd_data1 rd_data2 rd_data3}
+set scan_ports          {scan_in scan_out}
+set scan_pin_span       8.0
+set control_window_end  85.0
+set edge_margin         1.0
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set pdn_pin_layer       M6
+set pdn_pitch           5.4
+set pdn_macro_masters   [list $bank_master $map_master]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_twins {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_enable         scan_en
+set scan_chain_count    8
+set scan_chain_limit    500
+set synchronizer_first  {{stage_q[0]}}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density       0.60
+set max_fanout          24
+set physical_only_cells {TAPCELL_ASAP7_75t_R}
+set dont_use_cells {
+  *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+}
