@@ -1,0 +1,42 @@
+# ------------------------------------------------------------------------------
+# pdn.tcl    Spine rails, M7 to M9 mesh, slice connections
+# ------------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Spine and mesh
+# ------------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 1.50
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.50
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.70
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.400 -pitch 10.0 -offset 4.20
+# M9 pairs sit 2.5 um either side of each 50 um bump column, so every
+# 16 um pad covers two straps of its own net.
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 3.400 -pitch 10.0 -offset 2.50
+
+# V6 and V7 cuts at the default pitch break the cut spacing rule, and V8
+# cuts break the wide-wire rule, so each connection gets its own pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------------------------
+# Slices
+# ------------------------------------------------------------------------------
+
+define_pdn_grid -name slices -macro -cells rf_slice -voltage_domains CORE \
+                -halo {0 0 0 0}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
