@@ -36,9 +36,10 @@ source [file join [file dirname [info script]] margins.sdc]
 # ------------------------------------------------------------------------------
 
 # Inputs change 200 to 500 ps after test_ph0_out rises, and outputs are
-# strobed 600 to 400 ps before it rises. Chains on shift_ph1 then have 722 ps
-# from pin to capture, those on shift_ph3 the same from launch to strobe, and
-# those on shift_ph0 hold by at least 200 ps.
+# strobed 600 to 400 ps before it rises. A chain on shift_ph1 then has 722 ps
+# from pin to capture, one on shift_ph3 has 622 ps from launch to strobe, and
+# those on shift_ph0 start with 200 ps of hold margin at the inputs and 400 ps
+# at the outputs, before clock skew.
 set tester_inputs [get_ports {scan_in* rd_req_valid* rd_req_warp* rd_req_reg* wr_req_valid* wr_req_warp* wr_req_reg* wr_req_data*
                               alloc_req_valid alloc_req_warp* alloc_req_count* alloc_req_segments*
                               csr_req csr_write csr_addr* csr_wdata*}]
