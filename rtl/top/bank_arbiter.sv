@@ -12,14 +12,18 @@ module bank_arbiter
 
   // Port registers
   input  logic [REQ_PORTS-1:0]           port_valid,
-  input  logic [REQ_PORTS*NUM_BANKS-1:0] port_bank,
+  input  logic [REQ_PORTS*REQ_PORTS-1:0] port_same_bank,
   input  logic [REQ_PORTS-1:0]           port_range_ok,
   input  logic [REQ_PORTS-1:0]           port_group_stall,
+  input  logic [REQ_PORTS-1:0]           port_held,
 
-  // Map operation
+  // Map operation offered, and the one granted in this cycle
   input  logic                           map_valid,
   input  logic [NUM_BANKS-1:0]           map_bank,
-  output logic                           map_grant,
+  output logic                           map_accept,
+  input  logic                           map_stage_valid,
+  input  logic [NUM_BANKS-1:0]           map_stage_bank,
+  output logic [NUM_BANKS-1:0]           blocked_next,
 
   // Outcome
   output logic [REQ_PORTS-1:0]           stall,
@@ -56,16 +60,21 @@ module bank_arbiter
   logic [P*P-1:0] rank_q;
   logic           mark_valid_q;
   logic [P-1:0]   mark_q;
-  logic [NUM_BANKS-1:0] map_hold_q;
-
   // ------------------------------------------------------------------
   // Map operation
   // ------------------------------------------------------------------
 
-  logic [NUM_BANKS-1:0] bank_blocked;
+  // A map operation is accepted one cycle ahead of its grant, when its
+  // bank differs from the operation granted now. In its grant cycle it
+  // therefore always wins, and the banks it blocks (its own and that of
+  // the previous operation) are known a cycle early. The port registers
+  // take the hold of each request from blocked_next, and the pairwise
+  // bank matches, so that neither is on the stall path.
+  logic [NUM_BANKS-1:0] stage_bank;
 
-  assign map_grant    = map_valid & ~(|(map_bank & map_hold_q));
-  assign bank_blocked = map_hold_q | (map_bank & {NUM_BANKS{map_grant}});
+  assign stage_bank   = map_stage_bank & {NUM_BANKS{map_stage_valid}};
+  assign map_accept   = map_valid & ~(|(map_bank & stage_bank));
+  assign blocked_next = stage_bank | (map_bank & {NUM_BANKS{map_accept}});
 
   // ------------------------------------------------------------------
   // Group stall, range and bank hold
@@ -81,7 +90,7 @@ module bank_arbiter
       group_stalled[p] = port_valid[p] & port_group_stall[p];
       in_range[p]      = port_valid[p] & ~port_group_stall[p] & port_range_ok[p];
       range_grant[p]   = port_valid[p] & ~port_group_stall[p] & ~port_range_ok[p];
-      held[p]          = |(port_bank[p*NUM_BANKS +: NUM_BANKS] & bank_blocked);
+      held[p]          = port_held[p];
       contender[p]     = in_range[p] & ~held[p];
     end
   end
@@ -100,7 +109,7 @@ module bank_arbiter
           lost[p] = lost[p]
                   | (rank_q[q*P+p]
                      & contender[q]
-                     & (|(port_bank[q*NUM_BANKS +: NUM_BANKS] & port_bank[p*NUM_BANKS +: NUM_BANKS])));
+                     & port_same_bank[q*P+p]);
         end
       end
     end
@@ -184,14 +193,12 @@ module bank_arbiter
       rank_q       <= rotation_rank(POINTER_RESET);
       mark_valid_q <= 1'b0;
       mark_q       <= '0;
-      map_hold_q   <= '0;
     end else begin
       pointer_q    <= pointer_next;
       rotation_q   <= rotation_next;
       rank_q       <= rank_next;
       mark_valid_q <= mark_valid_next;
       mark_q       <= mark_next;
-      map_hold_q   <= map_bank & {NUM_BANKS{map_grant}};
     end
   end
 

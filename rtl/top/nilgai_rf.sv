@@ -130,6 +130,9 @@ module nilgai_rf
   logic [REQ_PORTS*WARP_BITS-1:0] port_warp;
   logic [REQ_PORTS-1:0]           port_range_ok;
   logic [REQ_PORTS-1:0]           port_group_stall;
+  logic [REQ_PORTS-1:0]           port_held;
+  logic [REQ_PORTS*REQ_PORTS-1:0] port_same_bank;
+  logic [NUM_BANKS-1:0]           blocked_next;
   logic                           ports_enable;
   logic                           init_busy;
 
@@ -152,7 +155,7 @@ module nilgai_rf
     .alloc_take         (alloc_take),
     .alloc_req_warp     (alloc_req_warp),
     .alloc_req_count    (alloc_req_count),
-    .alloc_req_segments (alloc_req_segments),
+    .blocked_next       (blocked_next),
     .port_valid         (port_valid),
     .port_bank        (port_bank),
     .port_field       (port_field),
@@ -160,6 +163,8 @@ module nilgai_rf
     .port_warp        (port_warp),
     .port_range_ok    (port_range_ok),
     .port_group_stall (port_group_stall),
+    .port_held        (port_held),
+    .port_same_bank   (port_same_bank),
     .ports_enable     (ports_enable),
     .init_busy        (init_busy)
   );
@@ -170,11 +175,13 @@ module nilgai_rf
 
   logic                 map_valid;
   logic [NUM_BANKS-1:0] map_bank;
-  logic [1:0]           map_op;
-  logic [WARP_BITS-1:0] map_warp;
-  logic [1:0]           map_field;
-  logic [SLOT_BITS-1:0] map_slot;
-  logic                 map_grant;
+  logic                 map_accept;
+  logic                 map_stage_valid;
+  logic [NUM_BANKS-1:0] map_stage_bank;
+  logic [1:0]           map_stage_op;
+  logic [WARP_BITS-1:0] map_stage_warp;
+  logic [1:0]           map_stage_field;
+  logic [SLOT_BITS-1:0] map_stage_slot;
   logic [REQ_PORTS-1:0] stall;
   logic [REQ_PORTS-1:0] access_grant;
   logic [REQ_PORTS-1:0] range_grant;
@@ -185,12 +192,16 @@ module nilgai_rf
     .clk              (core_clk),
     .rst_n            (core_rst_n),
     .port_valid       (port_valid),
-    .port_bank        (port_bank),
+    .port_same_bank   (port_same_bank),
     .port_range_ok    (port_range_ok),
     .port_group_stall (port_group_stall),
+    .port_held        (port_held),
     .map_valid        (map_valid),
     .map_bank         (map_bank),
-    .map_grant        (map_grant),
+    .map_accept       (map_accept),
+    .map_stage_valid  (map_stage_valid),
+    .map_stage_bank   (map_stage_bank),
+    .blocked_next     (blocked_next),
     .stall            (stall),
     .access_grant     (access_grant),
     .range_grant      (range_grant)
@@ -222,12 +233,12 @@ module nilgai_rf
     .port_warp    (port_warp),
     .port_field   (port_field),
     .port_row     (port_row),
-    .map_grant    (map_grant),
-    .map_bank     (map_bank),
-    .map_op       (map_op),
-    .map_warp     (map_warp),
-    .map_field    (map_field),
-    .map_slot     (map_slot),
+    .map_grant    (map_stage_valid),
+    .map_bank     (map_stage_bank),
+    .map_op       (map_stage_op),
+    .map_warp     (map_stage_warp),
+    .map_field    (map_stage_field),
+    .map_slot     (map_stage_slot),
     .grt_valid    (grt_valid),
     .grt_op       (grt_op),
     .grt_warp     (grt_warp),
@@ -290,11 +301,13 @@ module nilgai_rf
     .busy               (realloc_busy),
     .map_valid          (map_valid),
     .map_bank           (map_bank),
-    .map_op             (map_op),
-    .map_warp           (map_warp),
-    .map_field          (map_field),
-    .map_slot           (map_slot),
-    .map_grant          (map_grant),
+    .map_accept         (map_accept),
+    .map_stage_valid    (map_stage_valid),
+    .map_stage_bank     (map_stage_bank),
+    .map_stage_op       (map_stage_op),
+    .map_stage_warp     (map_stage_warp),
+    .map_stage_field    (map_stage_field),
+    .map_stage_slot     (map_stage_slot),
     .free_count         (free_count),
     .first_free         (first_free),
     .ret_valid          (ret_valid),

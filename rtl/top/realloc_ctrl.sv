@@ -28,14 +28,18 @@ module realloc_ctrl
   output logic [NUM_WARPS-1:0]           group_stall,
   output logic                           busy,
 
-  // Map operation to the arbiter
+  // Map operation offered to the arbiter
   output logic                           map_valid,
   output logic [NUM_BANKS-1:0]           map_bank,
-  output logic [1:0]                     map_op,
-  output logic [WARP_BITS-1:0]           map_warp,
-  output logic [1:0]                     map_field,
-  output logic [SLOT_BITS-1:0]           map_slot,
-  input  logic                           map_grant,
+  input  logic                           map_accept,
+
+  // Map operation granted in this cycle
+  output logic                           map_stage_valid,
+  output logic [NUM_BANKS-1:0]           map_stage_bank,
+  output logic [1:0]                     map_stage_op,
+  output logic [WARP_BITS-1:0]           map_stage_warp,
+  output logic [1:0]                     map_stage_field,
+  output logic [SLOT_BITS-1:0]           map_stage_slot,
 
   // Free slot lists
   input  logic [NUM_BANKS*7-1:0]         free_count,
@@ -57,6 +61,7 @@ module realloc_ctrl
     IDLE,
     PARAM,
     SCAN,
+    TALLY,
     DECIDE,
     DRAIN,
     CLEAR,
@@ -150,14 +155,24 @@ module realloc_ctrl
   // Acceptance check
   // ------------------------------------------------------------------
 
+  // The scan reads one warp's count per cycle into scan_old_q and adds
+  // its bank shares in the next, so the table read and the adders sit
+  // in different cycles.
   logic                 refuse_params;
   logic                 refuse_banks;
-  logic [SEG_BITS-1:0]  scan_old;
+  logic                 scan_valid_q;
+  logic [WARP_BITS-1:0] scan_warp_q;
+  logic [SEG_BITS-1:0]  scan_old_q;
 
   assign refuse_params = (int'(target_q) > MAX_SEG)
                        || (count_q == '0)
                        || (({1'b0, first_q} + count_q) > 7'(NUM_WARPS));
-  assign scan_old      = range_q[walk_warp_q];
+
+  always_ff @(posedge clk) begin
+    scan_valid_q <= (state_q == SCAN);
+    scan_warp_q  <= walk_warp_q;
+    scan_old_q   <= range_q[walk_warp_q];
+  end
 
   always_comb begin
     refuse_banks = 1'b0;
@@ -193,7 +208,7 @@ module realloc_ctrl
   assign walk_high   = clearing ? walk_mapped : target_q;
   assign walk_more   = ~walk_fresh_q & (walk_seg_q < walk_high);
   assign walk_last   = (walk_warp_q == last_q);
-  assign offer_free  = ~map_valid | map_grant;
+  assign offer_free  = ~map_valid | map_accept;
   assign issue       = ((state_q == CLEAR) || (state_q == SET)) & walk_more & offer_free;
   assign walk_sum    = {1'b0, walk_seg_q} + {1'b0, walk_warp_q};
 
@@ -219,13 +234,14 @@ module realloc_ctrl
     case (state_q)
       IDLE:       if (take) state_next = PARAM;
       PARAM:      state_next = refuse_params ? REFUSE : SCAN;
-      SCAN:       if (walk_last) state_next = DECIDE;
+      SCAN:       if (walk_last) state_next = TALLY;
+      TALLY:      state_next = DECIDE;
       DECIDE:     state_next = refuse_banks ? REFUSE : DRAIN;
       DRAIN:      if (!drain_busy) state_next = CLEAR;
       CLEAR:      if (!walk_fresh_q && !walk_more && walk_last) state_next = CLEAR_WAIT;
       CLEAR_WAIT: if (offer_free && clears_out_q == '0) state_next = SET;
       SET:        if (!walk_fresh_q && !walk_more && walk_last) state_next = SET_WAIT;
-      SET_WAIT:   if (offer_free) state_next = FINISH;
+      SET_WAIT:   if (offer_free && !map_stage_valid) state_next = FINISH;
       FINISH:     state_next = IDLE;
       REFUSE:     state_next = IDLE;
       default:    state_next = IDLE;
@@ -270,12 +286,12 @@ module realloc_ctrl
     if (state_q == PARAM) begin
       need_q    <= '0;
       release_q <= '0;
-    end else if (state_q == SCAN) begin
+    end else if (scan_valid_q) begin
       for (int b = 0; b < B; b++) begin
-        if (target_q > scan_old) begin
-          need_q[b] <= need_q[b] + NEED_BITS'(bank_share(walk_warp_q, scan_old, target_q, b));
+        if (target_q > scan_old_q) begin
+          need_q[b] <= need_q[b] + NEED_BITS'(bank_share(scan_warp_q, scan_old_q, target_q, b));
         end else begin
-          release_q[b] <= release_q[b] + NEED_BITS'(bank_share(walk_warp_q, target_q, scan_old, b));
+          release_q[b] <= release_q[b] + NEED_BITS'(bank_share(scan_warp_q, target_q, scan_old_q, b));
         end
       end
     end
@@ -324,10 +340,15 @@ module realloc_ctrl
       map_valid <= 1'b0;
     end else if (issue) begin
       map_valid <= 1'b1;
-    end else if (map_grant) begin
+    end else if (map_accept) begin
       map_valid <= 1'b0;
     end
   end
+
+  logic [1:0]           map_op;
+  logic [WARP_BITS-1:0] map_warp;
+  logic [1:0]           map_field;
+  logic [SLOT_BITS-1:0] map_slot;
 
   always_ff @(posedge clk) begin
     if (issue) begin
@@ -336,6 +357,25 @@ module realloc_ctrl
       map_warp  <= walk_warp_q;
       map_field <= 2'(32'(walk_seg_q) / B);
       map_slot  <= clearing ? '0 : walk_slot;
+    end
+  end
+
+  // Granted operation
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_stage_valid <= 1'b0;
+    end else begin
+      map_stage_valid <= map_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (map_accept) begin
+      map_stage_bank  <= map_bank;
+      map_stage_op    <= map_op;
+      map_stage_warp  <= map_warp;
+      map_stage_field <= map_field;
+      map_stage_slot  <= map_slot;
     end
   end
 
@@ -353,7 +393,7 @@ module realloc_ctrl
     if (!rst_n || restore) begin
       clears_out_q <= '0;
     end else begin
-      clears_out_q <= clears_out_q + 4'(map_grant & (map_op == OP_MAP_CLEAR)) - returned;
+      clears_out_q <= clears_out_q + 4'(map_accept & (map_op == OP_MAP_CLEAR)) - returned;
     end
   end
 

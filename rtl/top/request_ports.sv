@@ -29,7 +29,9 @@ module request_ports
   input  logic                           alloc_take,
   input  logic [WARP_BITS-1:0]           alloc_req_warp,
   input  logic [6:0]                     alloc_req_count,
-  input  logic [SEG_BITS-1:0]            alloc_req_segments,
+
+  // Banks that map operations block in the next cycle
+  input  logic [NUM_BANKS-1:0]           blocked_next,
 
   // Port registers, read ports first
   output logic [REQ_PORTS-1:0]           port_valid,
@@ -39,6 +41,8 @@ module request_ports
   output logic [REQ_PORTS*WARP_BITS-1:0] port_warp,
   output logic [REQ_PORTS-1:0]           port_range_ok,
   output logic [REQ_PORTS-1:0]           port_group_stall,
+  output logic [REQ_PORTS-1:0]           port_held,
+  output logic [REQ_PORTS*REQ_PORTS-1:0] port_same_bank,
 
   // Mode
   output logic                           ports_enable,
@@ -46,6 +50,20 @@ module request_ports
 );
 
   localparam int INIT_BITS = $clog2(INIT_CYCLES + 1);
+
+  // Balanced selection tree on the warp bits, most significant last,
+  // to keep the pin to port register path short.
+  function automatic logic [SEG_BITS-1:0] table_lookup(input logic [NUM_WARPS*SEG_BITS-1:0] table_bits,
+                                                      input logic [WARP_BITS-1:0]          warp);
+    logic [NUM_WARPS-1:0][SEG_BITS-1:0] level;
+    level = table_bits;
+    for (int bit_index = 0; bit_index < WARP_BITS; bit_index++) begin
+      for (int i = 0; i < (NUM_WARPS >> (bit_index + 1)); i++) begin
+        level[i] = warp[bit_index] ? level[2*i+1] : level[2*i];
+      end
+    end
+    return level[0];
+  endfunction
 
   // ------------------------------------------------------------------
   // Map initialization wait
@@ -101,9 +119,10 @@ module request_ports
   logic [REQ_PORTS-1:0]           range_ok_d;
   logic [REQ_PORTS-1:0]           group_stall_d;
 
-  // A request taken in the same cycle as a reallocation that grows its
-  // warp is stalled too, because the group stall mask is loaded only at
-  // the end of that cycle.
+  // A request taken in the same cycle as a reallocation of its warp is
+  // stalled, because the group stall mask is loaded only at the end of
+  // that cycle. Warps of the group that do not grow are stalled too, so
+  // the table lookup stays off this path.
   logic [6:0] alloc_end;
 
   assign alloc_end = {1'b0, alloc_req_warp} + alloc_req_count;
@@ -118,7 +137,7 @@ module request_ports
       warp    = pin_warp[p*WARP_BITS +: WARP_BITS];
       segment = pin_reg[p*REG_BITS+2 +: SEG_BITS];
       sum     = {1'b0, segment} + {1'b0, warp};
-      limit   = alloc_table[warp*SEG_BITS +: SEG_BITS];
+      limit   = table_lookup(alloc_table, warp);
 
       for (int b = 0; b < NUM_BANKS; b++) begin
         bank_d[p*NUM_BANKS+b] = (32'(sum) % NUM_BANKS) == b;
@@ -128,8 +147,19 @@ module request_ports
       group_stall_d[p]   = group_stall[warp]
                          | (alloc_take
                             && warp >= alloc_req_warp
-                            && {1'b0, warp} < alloc_end
-                            && alloc_req_segments > limit);
+                            && {1'b0, warp} < alloc_end);
+    end
+  end
+
+  logic [REQ_PORTS-1:0]           held_d;
+  logic [REQ_PORTS*REQ_PORTS-1:0] same_bank_d;
+
+  always_comb begin
+    for (int p = 0; p < REQ_PORTS; p++) begin
+      held_d[p] = |(bank_d[p*NUM_BANKS +: NUM_BANKS] & blocked_next);
+      for (int q = 0; q < REQ_PORTS; q++) begin
+        same_bank_d[q*REQ_PORTS+p] = |(bank_d[q*NUM_BANKS +: NUM_BANKS] & bank_d[p*NUM_BANKS +: NUM_BANKS]);
+      end
     end
   end
 
@@ -153,6 +183,8 @@ module request_ports
     port_warp        <= pin_warp;
     port_range_ok    <= range_ok_d;
     port_group_stall <= group_stall_d;
+    port_held        <= held_d;
+    port_same_bank   <= same_bank_d;
     for (int p = 0; p < REQ_PORTS; p++) begin
       port_row[p*2 +: 2] <= pin_reg[p*REG_BITS +: 2];
     end
