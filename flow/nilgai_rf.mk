@@ -86,7 +86,7 @@ $(eval $(call top_stamp,place,$(TOP_OUT)/1_floorplan.odb $(TOP_SDC) $(TOP_SLICE_
 # ------------------------------------------------------------------------------
 
 TOP_ENV = PLATFORM_DIR=$(TOP_PLATFORM) FLOW_DIR=$(TOP_ROOT)/flow \
-          FLOW_VT="$(TOP_VT)" FLOW_VT_LEF="$(TOP_VT_LEF)" FLOW_MACROS= \
+          FLOW_VT="$(TOP_VT)" FLOW_VT_LEF="$(TOP_VT_LEF)" FLOW_MACROS= FLOW_TOP_LAYER=M7 \
           TOP_RESULTS=$(TOP_OUT) TOP_REPORTS=$(TOP_OUT)/reports \
           TOP_NETLIST=$(TOP_OUT)/synth.v TOP_SDC=$(TOP_SDC) \
           TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB=$(TOP_SLICE_LIB) \

@@ -79,6 +79,7 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
                      -core_area [list 0 0 $die_width $die_height] \
                      -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
+set_layers
 
 # ------------------------------------------------------------------------------
 # Slice rows

@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/top/fence.tcl
 
 read_db $results/1_floorplan.odb
 source $::env(FLOW_DIR)/top/timing.tcl
+set_layers
 set block [ord::get_db_block]
 
 # Data and slice scan nets run straight from pin to slice pin, so they
