@@ -10,9 +10,9 @@ nilgai_rf-place-2: top, placement on M2 to M7
 ======
 
 The flow of commit 7353410 holds the top's signal routing to M2 to M7 from
-the floorplan on. The RTL was the working tree's, with an edited
-``grant_bcast`` ahead of commit 9c9082e, and it synthesized to 16,075 cells
-(3,012 registers). The die, spine, keep-out and pins came out as in
+the floorplan on. The RTL was that of commit c52e11c with an edited
+``grant_bcast`` from the working tree (checked against the synthesis
+stamp's sums), and it synthesized to 16,075 cells (3,012 registers). The die, spine, keep-out and pins came out as in
 nilgai_rf-place-1. The slice was again timed by the placeholder view, so
 slacks at slice pins are estimates. Clocks are ideal.
 
@@ -33,7 +33,8 @@ Hold WNS (ideal clocks)           -13.8 ps          -13.8 ps
 Placed cells                      20,193            20,431
 ================================  ================  ================
 
-The two changes came together, so the gain is not split between them.
+The RTL change and the layer setting came together, so the gain is not
+split between them.
 Every failing endpoint still captures slice BIST results in the register
 port (126 ``bist_fail_q``, 2 ``bist_state_q``, ``bist_complete_q``). The
 worst path starts at ``u_slice3/bist_done`` (275 ps clock to output) and
