@@ -142,11 +142,21 @@ module bank_arbiter
     end
   end
 
+  // The mark also clears once the marked port's request ends in any
+  // other way, or the port stays idle for two cycles, so a port that
+  // stops replaying cannot hold the mark from the others.
+  logic mark_resolved;
+  logic mark_idle;
+  logic mark_idle_q;
+
+  assign mark_resolved = |(mark_q & (access_grant | range_grant | group_stalled));
+  assign mark_idle     = ~|(mark_q & port_valid);
+
   always_comb begin
     mark_valid_next = mark_valid_q;
     mark_next       = mark_q;
     if (mark_valid_q) begin
-      if (|(access_grant & mark_q)) begin
+      if (mark_resolved || (mark_idle && mark_idle_q)) begin
         mark_valid_next = 1'b0;
       end
     end else if (|conflict_lost) begin
@@ -193,12 +203,14 @@ module bank_arbiter
       rank_q       <= rotation_rank(POINTER_RESET);
       mark_valid_q <= 1'b0;
       mark_q       <= '0;
+      mark_idle_q  <= 1'b0;
     end else begin
       pointer_q    <= pointer_next;
       rotation_q   <= rotation_next;
       rank_q       <= rank_next;
       mark_valid_q <= mark_valid_next;
       mark_q       <= mark_next;
+      mark_idle_q  <= mark_valid_q & mark_idle;
     end
   end
 

@@ -18,7 +18,7 @@ module grant_bcast
   input  logic [REQ_PORTS*2-1:0]         port_field,
   input  logic [REQ_PORTS*2-1:0]         port_row,
 
-  // Map operation
+  // Map operation granted in this cycle
   input  logic                           map_grant,
   input  logic [NUM_BANKS-1:0]           map_bank,
   input  logic [1:0]                     map_op,
