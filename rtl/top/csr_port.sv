@@ -119,9 +119,33 @@ module csr_port
   logic                   all_done;
   logic                   any_done;
 
+  // Slice results, two register stages
+  // The slices' BIST outputs cross most of the spine, so they are
+  // registered twice before use. They are steady while bist_done is high,
+  // and the two cycles of delay only lengthen the BIST sequence.
+  logic [NUM_SLICES-1:0]                 bist_done_s1_q;
+  logic [NUM_SLICES-1:0]                 bist_done_s2_q;
+  logic [NUM_SLICES*FAIL_BITS-1:0]       bist_fail_s1_q;
+  logic [NUM_SLICES*FAIL_BITS-1:0]       bist_fail_s2_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_done_s1_q <= '0;
+      bist_done_s2_q <= '0;
+    end else begin
+      bist_done_s1_q <= bist_done;
+      bist_done_s2_q <= bist_done_s1_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bist_fail_s1_q <= bist_fail;
+    bist_fail_s2_q <= bist_fail_s1_q;
+  end
+
   assign bist_request = do_write & (addr_q == CSR_BIST_CTRL) & start_bit_q;
-  assign all_done     = &bist_done;
-  assign any_done     = |bist_done;
+  assign all_done     = &bist_done_s2_q;
+  assign any_done     = |bist_done_s2_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -148,7 +172,7 @@ module csr_port
           if (all_done) begin
             bist_state_q    <= BIST_EXIT;
             bist_complete_q <= 1'b1;
-            bist_fail_q     <= bist_fail;
+            bist_fail_q     <= bist_fail_s2_q;
           end
         end
         BIST_EXIT: begin
