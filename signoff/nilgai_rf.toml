@@ -132,69 +132,62 @@ reason = "scan flops are swapped in and stitched by location after the first pla
 # Power
 # ------------------------------------------------------------------------------
 
-# Bumps alternate VDD and VSS on a 50 um grid from (25, 25). Each feeds the M9
-# straps of its net under its 16 um pad. The strap places follow the mesh of
-# flow/top/pdn.tcl on the trial die of 921 x 335 um, and must follow the final
-# floorplan when it moves.
+# Bumps alternate VDD and VSS on a 50 um pitch, and each feeds the two M9
+# straps of its own net under its 16 um pad. These points are the ones that
+# flow/scripts/top_bumps.py finds on the floorplan (818 x 324 um die), and
+# must be copied again when the die or the mesh moves.
 [power]
 workload = "test=workload"
+
 sources.VDD = [
-  ["M9",  21.7,  25.0], ["M9",  31.7,  25.0], ["M9", 121.7,  25.0], ["M9", 131.7,  25.0],
-  ["M9", 221.7,  25.0], ["M9", 231.7,  25.0], ["M9", 321.7,  25.0], ["M9", 331.7,  25.0],
-  ["M9", 421.7,  25.0], ["M9", 431.7,  25.0], ["M9", 521.7,  25.0], ["M9", 531.7,  25.0],
-  ["M9", 621.7,  25.0], ["M9", 631.7,  25.0], ["M9", 721.7,  25.0], ["M9", 731.7,  25.0],
-  ["M9", 821.7,  25.0], ["M9", 831.7,  25.0],
-  ["M9",  71.7,  75.0], ["M9",  81.7,  75.0], ["M9", 171.7,  75.0], ["M9", 181.7,  75.0],
-  ["M9", 271.7,  75.0], ["M9", 281.7,  75.0], ["M9", 371.7,  75.0], ["M9", 381.7,  75.0],
-  ["M9", 471.7,  75.0], ["M9", 481.7,  75.0], ["M9", 571.7,  75.0], ["M9", 581.7,  75.0],
-  ["M9", 671.7,  75.0], ["M9", 681.7,  75.0], ["M9", 771.7,  75.0], ["M9", 781.7,  75.0],
-  ["M9", 871.7,  75.0], ["M9", 881.7,  75.0],
-  ["M9",  21.7, 125.0], ["M9",  31.7, 125.0], ["M9", 121.7, 125.0], ["M9", 131.7, 125.0],
-  ["M9", 221.7, 125.0], ["M9", 231.7, 125.0], ["M9", 321.7, 125.0], ["M9", 331.7, 125.0],
-  ["M9", 421.7, 125.0], ["M9", 431.7, 125.0], ["M9", 521.7, 125.0], ["M9", 531.7, 125.0],
-  ["M9", 621.7, 125.0], ["M9", 631.7, 125.0], ["M9", 721.7, 125.0], ["M9", 731.7, 125.0],
-  ["M9", 821.7, 125.0], ["M9", 831.7, 125.0],
-  ["M9",  71.7, 175.0], ["M9",  81.7, 175.0], ["M9", 171.7, 175.0], ["M9", 181.7, 175.0],
-  ["M9", 271.7, 175.0], ["M9", 281.7, 175.0], ["M9", 371.7, 175.0], ["M9", 381.7, 175.0],
-  ["M9", 471.7, 175.0], ["M9", 481.7, 175.0], ["M9", 571.7, 175.0], ["M9", 581.7, 175.0],
-  ["M9", 671.7, 175.0], ["M9", 681.7, 175.0], ["M9", 771.7, 175.0], ["M9", 781.7, 175.0],
-  ["M9", 871.7, 175.0], ["M9", 881.7, 175.0],
-  ["M9",  21.7, 225.0], ["M9",  31.7, 225.0], ["M9", 121.7, 225.0], ["M9", 131.7, 225.0],
-  ["M9", 221.7, 225.0], ["M9", 231.7, 225.0], ["M9", 321.7, 225.0], ["M9", 331.7, 225.0],
-  ["M9", 421.7, 225.0], ["M9", 431.7, 225.0], ["M9", 521.7, 225.0], ["M9", 531.7, 225.0],
-  ["M9", 621.7, 225.0], ["M9", 631.7, 225.0], ["M9", 721.7, 225.0], ["M9", 731.7, 225.0],
-  ["M9", 821.7, 225.0], ["M9", 831.7, 225.0],
-  ["M9",  71.7, 275.0], ["M9",  81.7, 275.0], ["M9", 171.7, 275.0], ["M9", 181.7, 275.0],
-  ["M9", 271.7, 275.0], ["M9", 281.7, 275.0], ["M9", 371.7, 275.0], ["M9", 381.7, 275.0],
-  ["M9", 471.7, 275.0], ["M9", 481.7, 275.0], ["M9", 571.7, 275.0], ["M9", 581.7, 275.0],
-  ["M9", 671.7, 275.0], ["M9", 681.7, 275.0], ["M9", 771.7, 275.0], ["M9", 781.7, 275.0],
-  ["M9", 871.7, 275.0], ["M9", 881.7, 275.0],
-  ["M9",  21.7, 325.0], ["M9",  31.7, 325.0], ["M9", 121.7, 325.0], ["M9", 131.7, 325.0],
-  ["M9", 221.7, 325.0], ["M9", 231.7, 325.0], ["M9", 321.7, 325.0], ["M9", 331.7, 325.0],
-  ["M9", 421.7, 325.0], ["M9", 431.7, 325.0], ["M9", 521.7, 325.0], ["M9", 531.7, 325.0],
-  ["M9", 621.7, 325.0], ["M9", 631.7, 325.0], ["M9", 721.7, 325.0], ["M9", 731.7, 325.0],
-  ["M9", 821.7, 325.0], ["M9", 831.7, 325.0],
+  ["M9",  32.5,  25.0], ["M9",  22.5,  25.0], ["M9", 132.5,  25.0], ["M9", 122.5,  25.0],
+  ["M9", 232.5,  25.0], ["M9", 222.5,  25.0], ["M9", 332.5,  25.0], ["M9", 322.5,  25.0],
+  ["M9", 432.5,  25.0], ["M9", 422.5,  25.0], ["M9", 532.5,  25.0], ["M9", 522.5,  25.0],
+  ["M9", 632.5,  25.0], ["M9", 622.5,  25.0], ["M9", 732.5,  25.0], ["M9", 722.5,  25.0],
+  ["M9",  82.5,  75.0], ["M9",  72.5,  75.0], ["M9", 182.5,  75.0], ["M9", 172.5,  75.0],
+  ["M9", 282.5,  75.0], ["M9", 272.5,  75.0], ["M9", 382.5,  75.0], ["M9", 372.5,  75.0],
+  ["M9", 482.5,  75.0], ["M9", 472.5,  75.0], ["M9", 582.5,  75.0], ["M9", 572.5,  75.0],
+  ["M9", 682.5,  75.0], ["M9", 672.5,  75.0], ["M9", 782.5,  75.0], ["M9", 772.5,  75.0],
+  ["M9",  32.5, 125.0], ["M9",  22.5, 125.0], ["M9", 132.5, 125.0], ["M9", 122.5, 125.0],
+  ["M9", 232.5, 125.0], ["M9", 222.5, 125.0], ["M9", 332.5, 125.0], ["M9", 322.5, 125.0],
+  ["M9", 432.5, 125.0], ["M9", 422.5, 125.0], ["M9", 532.5, 125.0], ["M9", 522.5, 125.0],
+  ["M9", 632.5, 125.0], ["M9", 622.5, 125.0], ["M9", 732.5, 125.0], ["M9", 722.5, 125.0],
+  ["M9",  82.5, 175.0], ["M9",  72.5, 175.0], ["M9", 182.5, 175.0], ["M9", 172.5, 175.0],
+  ["M9", 282.5, 175.0], ["M9", 272.5, 175.0], ["M9", 382.5, 175.0], ["M9", 372.5, 175.0],
+  ["M9", 482.5, 175.0], ["M9", 472.5, 175.0], ["M9", 582.5, 175.0], ["M9", 572.5, 175.0],
+  ["M9", 682.5, 175.0], ["M9", 672.5, 175.0], ["M9", 782.5, 175.0], ["M9", 772.5, 175.0],
+  ["M9",  32.5, 225.0], ["M9",  22.5, 225.0], ["M9", 132.5, 225.0], ["M9", 122.5, 225.0],
+  ["M9", 232.5, 225.0], ["M9", 222.5, 225.0], ["M9", 332.5, 225.0], ["M9", 322.5, 225.0],
+  ["M9", 432.5, 225.0], ["M9", 422.5, 225.0], ["M9", 532.5, 225.0], ["M9", 522.5, 225.0],
+  ["M9", 632.5, 225.0], ["M9", 622.5, 225.0], ["M9", 732.5, 225.0], ["M9", 722.5, 225.0],
+  ["M9",  82.5, 275.0], ["M9",  72.5, 275.0], ["M9", 182.5, 275.0], ["M9", 172.5, 275.0],
+  ["M9", 282.5, 275.0], ["M9", 272.5, 275.0], ["M9", 382.5, 275.0], ["M9", 372.5, 275.0],
+  ["M9", 482.5, 275.0], ["M9", 472.5, 275.0], ["M9", 582.5, 275.0], ["M9", 572.5, 275.0],
+  ["M9", 682.5, 275.0], ["M9", 672.5, 275.0], ["M9", 782.5, 275.0], ["M9", 772.5, 275.0],
 ]
 sources.VSS = [
-  ["M9",  76.7,  25.0], ["M9", 176.7,  25.0], ["M9", 276.7,  25.0], ["M9", 376.7,  25.0],
-  ["M9", 476.7,  25.0], ["M9", 576.7,  25.0], ["M9", 676.7,  25.0], ["M9", 776.7,  25.0],
-  ["M9", 876.7,  25.0],
-  ["M9",  26.7,  75.0], ["M9", 126.7,  75.0], ["M9", 226.7,  75.0], ["M9", 326.7,  75.0],
-  ["M9", 426.7,  75.0], ["M9", 526.7,  75.0], ["M9", 626.7,  75.0], ["M9", 726.7,  75.0],
-  ["M9", 826.7,  75.0],
-  ["M9",  76.7, 125.0], ["M9", 176.7, 125.0], ["M9", 276.7, 125.0], ["M9", 376.7, 125.0],
-  ["M9", 476.7, 125.0], ["M9", 576.7, 125.0], ["M9", 676.7, 125.0], ["M9", 776.7, 125.0],
-  ["M9", 876.7, 125.0],
-  ["M9",  26.7, 175.0], ["M9", 126.7, 175.0], ["M9", 226.7, 175.0], ["M9", 326.7, 175.0],
-  ["M9", 426.7, 175.0], ["M9", 526.7, 175.0], ["M9", 626.7, 175.0], ["M9", 726.7, 175.0],
-  ["M9", 826.7, 175.0],
-  ["M9",  76.7, 225.0], ["M9", 176.7, 225.0], ["M9", 276.7, 225.0], ["M9", 376.7, 225.0],
-  ["M9", 476.7, 225.0], ["M9", 576.7, 225.0], ["M9", 676.7, 225.0], ["M9", 776.7, 225.0],
-  ["M9", 876.7, 225.0],
-  ["M9",  26.7, 275.0], ["M9", 126.7, 275.0], ["M9", 226.7, 275.0], ["M9", 326.7, 275.0],
-  ["M9", 426.7, 275.0], ["M9", 526.7, 275.0], ["M9", 626.7, 275.0], ["M9", 726.7, 275.0],
-  ["M9", 826.7, 275.0],
-  ["M9",  76.7, 325.0], ["M9", 176.7, 325.0], ["M9", 276.7, 325.0], ["M9", 376.7, 325.0],
-  ["M9", 476.7, 325.0], ["M9", 576.7, 325.0], ["M9", 676.7, 325.0], ["M9", 776.7, 325.0],
-  ["M9", 876.7, 325.0],
+  ["M9",  77.5,  25.0], ["M9",  67.5,  25.0], ["M9", 177.5,  25.0], ["M9", 167.5,  25.0],
+  ["M9", 277.5,  25.0], ["M9", 267.5,  25.0], ["M9", 377.5,  25.0], ["M9", 367.5,  25.0],
+  ["M9", 477.5,  25.0], ["M9", 467.5,  25.0], ["M9", 577.5,  25.0], ["M9", 567.5,  25.0],
+  ["M9", 677.5,  25.0], ["M9", 667.5,  25.0], ["M9", 777.5,  25.0], ["M9", 767.5,  25.0],
+  ["M9",  27.5,  75.0], ["M9",  17.5,  75.0], ["M9", 127.5,  75.0], ["M9", 117.5,  75.0],
+  ["M9", 227.5,  75.0], ["M9", 217.5,  75.0], ["M9", 327.5,  75.0], ["M9", 317.5,  75.0],
+  ["M9", 427.5,  75.0], ["M9", 417.5,  75.0], ["M9", 527.5,  75.0], ["M9", 517.5,  75.0],
+  ["M9", 627.5,  75.0], ["M9", 617.5,  75.0], ["M9", 727.5,  75.0], ["M9", 717.5,  75.0],
+  ["M9",  77.5, 125.0], ["M9",  67.5, 125.0], ["M9", 177.5, 125.0], ["M9", 167.5, 125.0],
+  ["M9", 277.5, 125.0], ["M9", 267.5, 125.0], ["M9", 377.5, 125.0], ["M9", 367.5, 125.0],
+  ["M9", 477.5, 125.0], ["M9", 467.5, 125.0], ["M9", 577.5, 125.0], ["M9", 567.5, 125.0],
+  ["M9", 677.5, 125.0], ["M9", 667.5, 125.0], ["M9", 777.5, 125.0], ["M9", 767.5, 125.0],
+  ["M9",  27.5, 175.0], ["M9",  17.5, 175.0], ["M9", 127.5, 175.0], ["M9", 117.5, 175.0],
+  ["M9", 227.5, 175.0], ["M9", 217.5, 175.0], ["M9", 327.5, 175.0], ["M9", 317.5, 175.0],
+  ["M9", 427.5, 175.0], ["M9", 417.5, 175.0], ["M9", 527.5, 175.0], ["M9", 517.5, 175.0],
+  ["M9", 627.5, 175.0], ["M9", 617.5, 175.0], ["M9", 727.5, 175.0], ["M9", 717.5, 175.0],
+  ["M9",  77.5, 225.0], ["M9",  67.5, 225.0], ["M9", 177.5, 225.0], ["M9", 167.5, 225.0],
+  ["M9", 277.5, 225.0], ["M9", 267.5, 225.0], ["M9", 377.5, 225.0], ["M9", 367.5, 225.0],
+  ["M9", 477.5, 225.0], ["M9", 467.5, 225.0], ["M9", 577.5, 225.0], ["M9", 567.5, 225.0],
+  ["M9", 677.5, 225.0], ["M9", 667.5, 225.0], ["M9", 777.5, 225.0], ["M9", 767.5, 225.0],
+  ["M9",  27.5, 275.0], ["M9",  17.5, 275.0], ["M9", 127.5, 275.0], ["M9", 117.5, 275.0],
+  ["M9", 227.5, 275.0], ["M9", 217.5, 275.0], ["M9", 327.5, 275.0], ["M9", 317.5, 275.0],
+  ["M9", 427.5, 275.0], ["M9", 417.5, 275.0], ["M9", 527.5, 275.0], ["M9", 517.5, 275.0],
+  ["M9", 627.5, 275.0], ["M9", 617.5, 275.0], ["M9", 727.5, 275.0], ["M9", 717.5, 275.0],
 ]
