@@ -1,0 +1,1789 @@
+// ------------------------------------------------------------------
+// nilgai_rf_bench.sv    Stimulus, scoreboard and runs of the testbench
+// ------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module nilgai_rf_bench
+  import nilgai_rf_ref_pkg::*;
+#(
+  parameter int NUM_BANKS = 8
+) (
+  output logic          clk,
+  output logic          rst_n,
+
+  output logic [3:0]    rd_req_valid,
+  output logic [23:0]   rd_req_warp,
+  output logic [31:0]   rd_req_reg,
+  input  logic [3:0]    rd_req_ready,
+  input  logic [3:0]    rd_req_stall,
+  input  logic [3:0]    rd_rsp_valid,
+  input  logic [3:0]    rd_rsp_error,
+  input  logic [1023:0] rd_rsp_data0,
+  input  logic [1023:0] rd_rsp_data1,
+  input  logic [1023:0] rd_rsp_data2,
+  input  logic [1023:0] rd_rsp_data3,
+
+  output logic [1:0]    wr_req_valid,
+  output logic [11:0]   wr_req_warp,
+  output logic [15:0]   wr_req_reg,
+  input  logic [1:0]    wr_req_ready,
+  input  logic [1:0]    wr_req_stall,
+  output logic [1023:0] wr_req_data0,
+  output logic [1023:0] wr_req_data1,
+
+  output logic          alloc_req_valid,
+  output logic [5:0]    alloc_req_warp,
+  output logic [6:0]    alloc_req_count,
+  output logic [5:0]    alloc_req_segments,
+  input  logic          alloc_req_ready,
+  input  logic          alloc_done,
+  input  logic          alloc_error,
+
+  output logic          csr_clk,
+  output logic          csr_rst_n,
+  output logic          csr_req,
+  output logic          csr_write,
+  output logic [15:0]   csr_addr,
+  output logic [31:0]   csr_wdata,
+  input  logic          csr_ack,
+  input  logic [31:0]   csr_rdata,
+
+  output logic          test_clk,
+  output logic          test_rst_n,
+  output logic          test_mode,
+  output logic          scan_en,
+  output logic [71:0]   scan_in,
+  input  logic [71:0]   scan_out,
+  input  logic          test_ph0_out
+);
+
+  // ================================================================
+  // Constants
+  // ================================================================
+  localparam int PORTS        = 6;
+  localparam int READ_PORTS   = 4;
+  localparam int LATENCY      = 6;
+  localparam int INIT_CYCLES  = 72;
+  localparam int WRITE_WINDOW = 6;
+  localparam int REPLAY_BOUND = 6;
+  localparam int RESET_GRACE  = 5;
+  localparam int MAX_ERRORS   = 40;
+
+  localparam logic [15:0] CSR_ID           = 16'h0000;
+  localparam logic [15:0] CSR_STATUS       = 16'h0001;
+  localparam logic [15:0] CSR_BIST_CTRL    = 16'h0002;
+  localparam logic [15:0] CSR_RANGE_READS  = 16'h0003;
+  localparam logic [15:0] CSR_RANGE_WRITES = 16'h0004;
+  localparam logic [15:0] CSR_ALLOC_ERRORS = 16'h0005;
+  localparam logic [15:0] CSR_BIST_FAIL    = 16'h0010;
+  localparam logic [15:0] CSR_FREE_COUNT   = 16'h0020;
+  localparam logic [15:0] CSR_ALLOC        = 16'h0040;
+
+  localparam int STATUS_READY   = 0;
+  localparam int STATUS_BIST    = 2;
+  localparam int STATUS_REALLOC = 3;
+  localparam int STATUS_DONE    = 4;
+  localparam int STATUS_FAILED  = 5;
+
+  // ================================================================
+  // Run options
+  // ================================================================
+  string    test_name;
+  int       seed;
+  bit       verbose;
+  real      period_ns;
+  real      watchdog_us;
+  rf_ref_model model;
+
+  // ================================================================
+  // Error accounting
+  // ================================================================
+  int errors;
+  int tick;
+
+  function automatic void bench_error(string message);
+    errors++;
+    if (errors <= MAX_ERRORS)
+      $display("ERROR cycle %0d: %s", tick, message);
+  endfunction
+
+  function automatic void bench_check(bit condition, string message);
+    if (!condition)
+      bench_error(message);
+  endfunction
+
+  // ================================================================
+  // Random numbers
+  // ================================================================
+  // Own generator, so that both simulators draw the same sequence.
+  longint unsigned rng_state;
+
+  function automatic longint unsigned rng_next();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 7;
+    rng_state ^= rng_state << 17;
+    return rng_state;
+  endfunction
+
+  function automatic int rand_below(int limit);
+    return int'(rng_next() % longint'(limit));
+  endfunction
+
+  function automatic word_t rand_word();
+    word_t value;
+    for (int i = 0; i < 16; i++)
+      value[64 * i +: 64] = rng_next();
+    return value;
+  endfunction
+
+  function automatic word_t pattern_word(logic [7:0] value);
+    return {128{value}};
+  endfunction
+
+  // ================================================================
+  // Clocks
+  // ================================================================
+  initial begin
+    clk = 0;
+    #0.1;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    csr_clk = 0;
+    #3.7;
+    forever #5.0 csr_clk = ~csr_clk;
+  end
+
+  initial begin
+    test_clk = 0;
+    #0.3;
+    forever #0.625 test_clk = ~test_clk;
+  end
+
+  // ================================================================
+  // Request rings
+  // ================================================================
+  // Fixed rings of request ids: one per port for requests waiting to be
+  // taken, and one per read port for responses due. Arrays of queues are
+  // avoided, because Verilator 5.046 loses pushes into them from functions.
+  localparam int RINGS     = PORTS + READ_PORTS;
+  localparam int RING_SIZE = 4096;
+  localparam int DUE       = PORTS;
+
+  int ring_slot [RINGS][RING_SIZE];
+  int ring_head [RINGS];
+  int ring_count [RINGS];
+
+  function automatic int queued(int ring);
+    return ring_count[ring];
+  endfunction
+
+  function automatic int ring_front(int ring);
+    return ring_slot[ring][ring_head[ring]];
+  endfunction
+
+  function automatic int ring_back(int ring);
+    return ring_slot[ring][(ring_head[ring] + ring_count[ring] - 1) % RING_SIZE];
+  endfunction
+
+  function automatic int ring_pop(int ring);
+    int id = ring_slot[ring][ring_head[ring]];
+    ring_head[ring] = (ring_head[ring] + 1) % RING_SIZE;
+    ring_count[ring]--;
+    return id;
+  endfunction
+
+  function automatic void ring_push_back(int ring, int id);
+    if (ring_count[ring] == RING_SIZE) begin
+      bench_error("request ring full");
+      return;
+    end
+    ring_slot[ring][(ring_head[ring] + ring_count[ring]) % RING_SIZE] = id;
+    ring_count[ring]++;
+  endfunction
+
+  function automatic void ring_push_front(int ring, int id);
+    if (ring_count[ring] == RING_SIZE) begin
+      bench_error("request ring full");
+      return;
+    end
+    ring_head[ring] = (ring_head[ring] + RING_SIZE - 1) % RING_SIZE;
+    ring_slot[ring][ring_head[ring]] = id;
+    ring_count[ring]++;
+  endfunction
+
+  // ================================================================
+  // Requests
+  // ================================================================
+  typedef struct {
+    int     port;
+    bit     write;
+    int     warp;
+    int     reg_index;
+    word_t  data;
+    int     presented;
+    int     first_tick;
+    int     take_tick;
+    int     grant_tick;
+    int     stalls;
+    range_t range;
+    int     due;
+    bit     known;
+    word_t  expected;
+    bit     held;
+    bit     must_stall;
+    int     hold_stalls;
+    bit     dropped;
+  } request_t;
+
+  typedef struct {
+    int warp;
+    int reg_index;
+    int grant_tick;
+  } recent_write_t;
+
+  request_t requests [$];
+  int       last_id [PORTS];
+  int       in_r1 [PORTS];
+  recent_write_t recent_writes [$];
+
+  int       reads_granted;
+  int       writes_granted;
+  int       stalls_seen;
+  int       max_replays;
+  int       checked_reads;
+
+  // Submit a request for the next drive; returns its id.
+  function automatic int submit(int port, int warp, int reg_index, word_t data = '0);
+    request_t r;
+    r.port       = port;
+    r.write      = port >= READ_PORTS;
+    r.warp       = warp;
+    r.reg_index   = reg_index;
+    r.data       = data;
+    r.presented  = 0;
+    r.first_tick = -1;
+    r.take_tick  = -1;
+    r.grant_tick = -1;
+    r.stalls     = 0;
+    r.range      = RANGE_IN;
+    r.held       = 0;
+    r.must_stall = 0;
+    r.hold_stalls = 0;
+    r.dropped    = 0;
+    requests.push_back(r);
+    ring_push_back(port, requests.size() - 1);
+    last_id[port] = requests.size() - 1;
+    return requests.size() - 1;
+  endfunction
+
+  // A port that keeps presenting its dropped request and nothing else
+  function automatic bit port_free(int port);
+    return queued(port) == 0 && in_r1[port] < 0 &&
+           (last_id[port] < 0 || request_done(last_id[port]));
+  endfunction
+
+  // Replays after drops by conflict alone
+  function automatic int replays(int id);
+    return requests[id].presented - 1 - requests[id].hold_stalls;
+  endfunction
+
+  function automatic bit request_done(int id);
+    return requests[id].grant_tick >= 0 || requests[id].dropped;
+  endfunction
+
+  // ================================================================
+  // Reallocation requests
+  // ================================================================
+  typedef struct {
+    int first;
+    int count;
+    int segments;
+  } alloc_t;
+
+  alloc_t   alloc_queue [$];
+  int       alloc_state;        // 0 idle, 1 presenting, 2 taken
+  alloc_t   alloc_now;
+  int       alloc_take_tick;
+  int       alloc_done_tick;
+  int       alloc_last_error;
+  int       alloc_timeout;
+  int       alloc_completed;
+  int       hold_budget [MAX_BANKS];
+  bit       grower_mask [64];
+  bit       donor_mask [64];
+  int       old_segments [64];
+  int       hold_until;
+  bit       bist_requested;
+
+  function automatic void alloc_submit(int first, int count, int segments);
+    alloc_t a;
+    a.first = first;
+    a.count = count;
+    a.segments = segments;
+    alloc_queue.push_back(a);
+  endfunction
+
+  function automatic bit alloc_idle();
+    return alloc_state == 0 && alloc_queue.size() == 0;
+  endfunction
+
+  // ================================================================
+  // Background traffic
+  // ================================================================
+  // Conflict-free traffic on the masked ports: each port gets a bank of its
+  // own from the bank mask, and a warp from [bg_warp_low, bg_warp_high].
+  bit       bg_on;
+  bit [5:0] bg_ports;
+  bit [9:0] bg_banks;
+  int       bg_warp_low;
+  int       bg_warp_high;
+  int       pool_key [MAX_BANKS][256];
+  int       pool_count [MAX_BANKS];
+
+  // A register of warp in bank, in range of the current table, or -1.
+  function automatic int register_in_bank(int warp, int bank);
+    int choices [$];
+    for (int s = 0; s < model.segments[warp]; s++)
+      if ((s + warp) % NUM_BANKS == bank)
+        choices.push_back(s);
+    if (choices.size() == 0)
+      return -1;
+    return 4 * choices[rand_below(choices.size())] + rand_below(4);
+  endfunction
+
+  function automatic void pool_add(int bank, int warp, int reg_index);
+    if (pool_count[bank] < 256) begin
+      pool_key[bank][pool_count[bank]] = key_of(warp, reg_index);
+      pool_count[bank]++;
+    end else begin
+      pool_key[bank][rand_below(256)] = key_of(warp, reg_index);
+    end
+  endfunction
+
+  function automatic int key_of(int warp, int reg_index);
+    return warp * 256 + reg_index;
+  endfunction
+
+  function automatic void traffic_free(bit [5:0] ports, bit [9:0] banks, int warp_low, int warp_high);
+    int bank_list [$];
+    int bank;
+    int warp;
+    int reg_index;
+    int k;
+    for (int b = 0; b < NUM_BANKS; b++)
+      if (banks[b])
+        bank_list.push_back(b);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!ports[p] || queued(p) != 0 || bank_list.size() == 0)
+        continue;
+      k = rand_below(bank_list.size());
+      bank = bank_list[k];
+      bank_list.delete(k);
+      reg_index = -1;
+      if (p < READ_PORTS && pool_count[bank] != 0 && rand_below(8) != 0) begin
+        k = pool_key[bank][rand_below(pool_count[bank])];
+        warp = k / 256;
+        reg_index = k % 256;
+        if (warp < warp_low || warp > warp_high || !model.in_range(warp, reg_index) ||
+            model.bank_of(warp, reg_index) != bank)
+          reg_index = -1;
+      end
+      for (int attempt = 0; attempt < 16 && reg_index < 0; attempt++) begin
+        warp = warp_low + rand_below(warp_high - warp_low + 1);
+        reg_index = register_in_bank(warp, bank);
+      end
+      if (reg_index < 0)
+        continue;
+      if (p >= READ_PORTS)
+        pool_add(bank, warp, reg_index);
+      void'(submit(p, warp, reg_index, rand_word()));
+    end
+  endfunction
+
+  // ================================================================
+  // Reset state of the engine
+  // ================================================================
+  bit  armed;
+  bit  in_reset;
+  int  reset_ticks;
+  int  release_tick;
+  bit  ready_seen;
+  bit  [5:0] ready_now;
+  bit  [5:0] stall_now;
+  bit  alloc_ready_now;
+
+  event tick_event;
+
+  function automatic void flush_engine();
+    int id;
+    for (int p = 0; p < PORTS; p++) begin
+      while (queued(p) != 0) begin
+        id = ring_pop(p);
+        requests[id].dropped = 1;
+      end
+      if (in_r1[p] >= 0)
+        requests[in_r1[p]].dropped = 1;
+      in_r1[p] = -1;
+    end
+    for (int p = 0; p < READ_PORTS; p++)
+      while (queued(DUE + p) != 0) begin
+        id = ring_pop(DUE + p);
+        requests[id].dropped = 1;
+      end
+    alloc_queue.delete();
+    alloc_state = 0;
+    hold_until = -1;
+    bg_on = 0;
+  endfunction
+
+  // ================================================================
+  // Port pins
+  // ================================================================
+  function automatic logic port_ready(int p);
+    return (p < READ_PORTS) ? rd_req_ready[p] : wr_req_ready[p - READ_PORTS];
+  endfunction
+
+  function automatic logic port_stall(int p);
+    return (p < READ_PORTS) ? rd_req_stall[p] : wr_req_stall[p - READ_PORTS];
+  endfunction
+
+  function automatic word_t rsp_data(int p);
+    case (p)
+      0: return rd_rsp_data0;
+      1: return rd_rsp_data1;
+      2: return rd_rsp_data2;
+      default: return rd_rsp_data3;
+    endcase
+  endfunction
+
+  function automatic void drive_port(int p, bit valid, int warp, int reg_index, word_t data);
+    if (p < READ_PORTS) begin
+      rd_req_valid[p] = valid;
+      rd_req_warp[6 * p +: 6] = warp[5:0];
+      rd_req_reg[8 * p +: 8] = reg_index[7:0];
+    end else begin
+      wr_req_valid[p - READ_PORTS] = valid;
+      wr_req_warp[6 * (p - READ_PORTS) +: 6] = warp[5:0];
+      wr_req_reg[8 * (p - READ_PORTS) +: 8] = reg_index[7:0];
+      if (p == READ_PORTS)
+        wr_req_data0 = data;
+      else
+        wr_req_data1 = data;
+    end
+  endfunction
+
+  // ================================================================
+  // Engine: one step per falling edge of clk
+  // ================================================================
+  // Outputs are sampled at the falling edge, after the rising edge has
+  // settled them, and inputs are driven there for the next rising edge.
+  always @(negedge clk) begin : engine
+    tick++;
+    sample_outputs();
+    watch_reset();
+    if (armed && !in_reset) begin
+      check_unknowns();
+      watch_alloc();
+      resolve_grants();
+      check_responses();
+    end
+    if (!in_reset)
+      drive_inputs();
+    -> tick_event;
+  end
+
+  function automatic void sample_outputs();
+    for (int p = 0; p < PORTS; p++) begin
+      ready_now[p] = port_ready(p) === 1'b1;
+      stall_now[p] = port_stall(p) === 1'b1;
+    end
+    alloc_ready_now = alloc_req_ready === 1'b1;
+  endfunction
+
+  // ------------------------------------------------------------
+  // Reset and initialization
+  // ------------------------------------------------------------
+  function automatic void watch_reset();
+    if (rst_n !== 1'b1) begin
+      if (!in_reset) begin
+        in_reset = 1;
+        reset_ticks = 0;
+        forget_recent_writes();
+        flush_engine();
+        model.core_reset();
+        drive_idle_ports();
+      end
+      reset_ticks++;
+      // Outputs settle from the fourth rising edge under reset on.
+      if (reset_ticks >= RESET_GRACE) begin
+        armed = 1;
+        bench_check(ready_now == 6'b0 && !alloc_ready_now, "ready high in reset");
+        bench_check(rd_rsp_valid === 4'b0, "read response in reset");
+        bench_check(stall_now == 6'b0, "stall in reset");
+        bench_check(alloc_done === 1'b0, "alloc_done in reset");
+      end
+      release_tick = -1;
+    end else if (in_reset) begin
+      in_reset = 0;
+      release_tick = tick;
+      ready_seen = 0;
+    end
+    if (armed && !in_reset && release_tick >= 0 && !ready_seen) begin
+      if (ready_now != 6'b0 || alloc_ready_now) begin
+        ready_seen = 1;
+        if (tick - release_tick < INIT_CYCLES)
+          bench_error($sformatf("ready %0d cycles after reset release, before map initialization ends",
+                                tick - release_tick));
+      end
+    end
+  endfunction
+
+  function automatic void forget_recent_writes();
+    foreach (recent_writes[i])
+      if (recent_writes[i].grant_tick >= tick - WRITE_WINDOW)
+        model.forget(recent_writes[i].warp, recent_writes[i].reg_index);
+    for (int p = 0; p < PORTS; p++)
+      if (in_r1[p] >= 0 && requests[in_r1[p]].write)
+        model.forget(requests[in_r1[p]].warp, requests[in_r1[p]].reg_index);
+    recent_writes.delete();
+  endfunction
+
+  function automatic void drive_idle_ports();
+    for (int p = 0; p < PORTS; p++)
+      drive_port(p, 0, 0, 0, '0);
+    alloc_req_valid = 0;
+  endfunction
+
+  // ------------------------------------------------------------
+  // Control outputs are never unknown after reset
+  // ------------------------------------------------------------
+  function automatic void check_unknowns();
+    bench_check(!$isunknown(rd_req_ready) && !$isunknown(wr_req_ready) && !$isunknown(alloc_req_ready),
+                "unknown ready");
+    bench_check(!$isunknown(rd_req_stall) && !$isunknown(wr_req_stall), "unknown stall");
+    bench_check(!$isunknown(rd_rsp_valid) && !$isunknown(rd_rsp_error), "unknown read response");
+    bench_check(!$isunknown(alloc_done) && !$isunknown(alloc_error), "unknown alloc_done or alloc_error");
+  endfunction
+
+  // ------------------------------------------------------------
+  // Reallocation end
+  // ------------------------------------------------------------
+  function automatic void watch_alloc();
+    if (alloc_state == 2 && alloc_ready_now)
+      bench_error($sformatf("alloc_req_ready high %0d cycles after the take of a reallocation (alloc_done %b)",
+                            tick - alloc_take_tick, alloc_done));
+    if (alloc_done !== 1'b1) begin
+      if (alloc_state == 2 && tick - alloc_take_tick > alloc_timeout) begin
+        bench_error($sformatf("reallocation warp %0d count %0d segments %0d taken in cycle %0d never ended",
+                              alloc_now.first, alloc_now.count, alloc_now.segments, alloc_take_tick));
+        model.active = 0;
+        alloc_state = 0;
+      end
+      return;
+    end
+    if (alloc_state != 2) begin
+      bench_error("alloc_done without a taken request");
+      return;
+    end
+    alloc_done_tick = tick;
+    alloc_last_error = alloc_error;
+    if (verbose)
+      $display("TRACE %0d alloc done error %b", tick, alloc_error);
+    alloc_completed++;
+    if (bist_requested && alloc_error === 1'b1) begin
+      model.abort();
+    end else begin
+      if (alloc_error !== (model.outcome == ALLOC_REFUSE))
+        bench_error($sformatf("reallocation warp %0d count %0d segments %0d: alloc_error %b, expected %0d",
+                            alloc_now.first, alloc_now.count, alloc_now.segments, alloc_error,
+                            model.outcome == ALLOC_REFUSE));
+      model.finish();
+    end
+    hold_until = tick + 2;
+    alloc_state = 0;
+  endfunction
+
+  // ------------------------------------------------------------
+  // Grants, cycle R1
+  // ------------------------------------------------------------
+  function automatic void resolve_grants();
+    int candidates [MAX_BANKS];
+    int winners [MAX_BANKS];
+    int id;
+    int bank;
+    bit hold_window;
+
+    for (int b = 0; b < MAX_BANKS; b++) begin
+      candidates[b] = 0;
+      winners[b] = 0;
+    end
+    hold_window = model.active || tick <= hold_until;
+
+    for (int p = 0; p < PORTS; p++) begin
+      id = in_r1[p];
+      if (id < 0) begin
+        if (stall_now[p])
+          bench_error($sformatf("port %0d stall without a take in the cycle before", p));
+        continue;
+      end
+      bank = model.bank_of(requests[id].warp, requests[id].reg_index);
+      if (requests[id].range == RANGE_IN && !requests[id].held) begin
+        candidates[bank]++;
+      end
+      if (!stall_now[p] && requests[id].range == RANGE_IN)
+        winners[bank]++;
+      if (requests[id].range == RANGE_OUT && !requests[id].held)
+        if (stall_now[p])
+          bench_error($sformatf("port %0d: warp %0d register %0d beyond its allocation was stalled",
+                                p, requests[id].warp, requests[id].reg_index));
+      if (requests[id].must_stall && !stall_now[p])
+        bench_error($sformatf("port %0d: warp %0d of a growing group, taken in cycle %0d, granted before alloc_done",
+                              p, requests[id].warp, requests[id].take_tick));
+    end
+
+    // One bank access per bank and cycle, and no idle bank with a waiting request
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (winners[b] > 1)
+        bench_error($sformatf("bank %0d granted %0d accesses in one cycle", b, winners[b]));
+      if (candidates[b] != 0 && winners[b] == 0) begin
+        if (!hold_window || model.map_ops[b] == 0) begin
+          bench_error($sformatf("bank %0d: %0d requests and none granted", b, candidates[b]));
+        end else if (candidates[b] == 1) begin
+          hold_budget[b]--;
+          if (hold_budget[b] < 0)
+            bench_error($sformatf("bank %0d stalled more cycles than its %0d map operations hold",
+                                  b, model.map_ops[b]));
+        end
+      end
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      id = in_r1[p];
+      if (id < 0)
+        continue;
+      if (stall_now[p]) begin
+        if (verbose)
+          $display("TRACE %0d stall port %0d warp %0d reg %0d id %0d", tick, p, requests[id].warp,
+                   requests[id].reg_index, id);
+        requests[id].stalls++;
+        stalls_seen++;
+        bank = model.bank_of(requests[id].warp, requests[id].reg_index);
+        if (requests[id].held || (hold_window && model.map_ops[bank] != 0))
+          requests[id].hold_stalls++;
+        continue;
+      end
+      grant(id);
+    end
+  endfunction
+
+  function automatic void grant(int id);
+    request_t r;
+    recent_write_t recent;
+    r = requests[id];
+    if (verbose)
+      $display("TRACE %0d grant port %0d warp %0d reg %0d range %0d id %0d", tick, r.port, r.warp, r.reg_index,
+               r.range, id);
+    requests[id].grant_tick = tick;
+    if (replays(id) > max_replays)
+      max_replays = replays(id);
+    if (r.write) begin
+      writes_granted++;
+      case (r.range)
+        RANGE_IN: begin
+          model.write(r.warp, r.reg_index, r.data);
+          recent.warp = r.warp;
+          recent.reg_index = r.reg_index;
+          recent.grant_tick = tick;
+          recent_writes.push_back(recent);
+          if (recent_writes.size() > 16)
+            void'(recent_writes.pop_front());
+        end
+        RANGE_OUT:
+          model.count_range_write();
+        default: begin
+          model.forget(r.warp, r.reg_index);
+          model.counters_loose = 1;
+        end
+      endcase
+    end else begin
+      reads_granted++;
+      requests[id].due = r.take_tick + LATENCY;
+      requests[id].known = r.range != RANGE_OUT && model.known(r.warp, r.reg_index);
+      requests[id].expected = model.read(r.warp, r.reg_index);
+      if (r.range == RANGE_OUT)
+        model.count_range_read();
+      if (r.range == RANGE_EITHER)
+        model.counters_loose = 1;
+      ring_push_back(DUE + r.port, id);
+    end
+  endfunction
+
+  // ------------------------------------------------------------
+  // Read responses, cycle R6
+  // ------------------------------------------------------------
+  function automatic void check_responses();
+    request_t r;
+    int id;
+    word_t data;
+    for (int p = 0; p < READ_PORTS; p++) begin
+      data = rsp_data(p);
+      if (queued(DUE + p) != 0 && requests[ring_front(DUE + p)].due == tick) begin
+        id = ring_pop(DUE + p);
+        r = requests[id];
+        if (rd_rsp_valid[p] !== 1'b1) begin
+          bench_error($sformatf("port %0d: no response %0d cycles after the take of warp %0d register %0d",
+                                p, LATENCY, r.warp, r.reg_index));
+          continue;
+        end
+        if (r.range == RANGE_OUT || (r.range == RANGE_EITHER && rd_rsp_error[p] === 1'b1)) begin
+          if (rd_rsp_error[p] !== 1'b1)
+            bench_error($sformatf("port %0d: warp %0d register %0d beyond its allocation without rd_rsp_error",
+                                  p, r.warp, r.reg_index));
+          if (data !== '0)
+            bench_error($sformatf("port %0d: data with rd_rsp_error", p));
+        end else begin
+          if (rd_rsp_error[p] !== 1'b0)
+            bench_error($sformatf("port %0d: rd_rsp_error on warp %0d register %0d within its allocation",
+                                  p, r.warp, r.reg_index));
+          if (r.known) begin
+            checked_reads++;
+            if (data !== r.expected)
+              bench_error($sformatf("port %0d: warp %0d register %0d read %h, expected %h (granted in cycle %0d)",
+                                    p, r.warp, r.reg_index, data[63:0], r.expected[63:0], r.grant_tick));
+          end
+        end
+      end else begin
+        if (rd_rsp_valid[p] !== 1'b0)
+          bench_error($sformatf("port %0d: response without a granted read", p));
+        if (data !== '0)
+          bench_error($sformatf("port %0d: data nonzero without rd_rsp_valid", p));
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------
+  // Drive, cycle R0
+  // ------------------------------------------------------------
+  // Outcome expected of a request taken in this cycle. Growers are dropped
+  // between the take and alloc_done of their request; in those two cycles
+  // themselves either outcome is allowed, as for a donor's lost segment.
+  function automatic void take(int id, bit after_take);
+    int warp = requests[id].warp;
+    int segment = requests[id].reg_index >> 2;
+    bit done_now = alloc_done_tick == tick && alloc_state == 0;
+    requests[id].take_tick = tick;
+    if (verbose)
+      $display("TRACE %0d take port %0d warp %0d reg %0d id %0d", tick, requests[id].port, warp,
+               requests[id].reg_index, id);
+    requests[id].range = model.range_of(warp, requests[id].reg_index, after_take);
+    requests[id].held = grower_mask[warp] && (alloc_state == 2 || done_now);
+    requests[id].must_stall = grower_mask[warp] && after_take;
+    if (done_now && donor_mask[warp] && segment >= model.segments[warp] && segment < old_segments[warp])
+      requests[id].range = RANGE_EITHER;
+  endfunction
+
+  function automatic void drive_inputs();
+    int stalled [PORTS];
+    int id;
+    bit after_take;
+
+    for (int p = 0; p < PORTS; p++)
+      stalled[p] = (in_r1[p] >= 0 && stall_now[p] && armed) ? in_r1[p] : -1;
+
+    if (bg_on)
+      traffic_free(bg_ports, bg_banks, bg_warp_low, bg_warp_high);
+
+    // Reallocation port first, so that requests taken in its take cycle
+    // know of it
+    if (alloc_state == 0 && alloc_queue.size() != 0) begin
+      alloc_now = alloc_queue.pop_front();
+      alloc_state = 1;
+    end
+    alloc_req_valid = alloc_state == 1;
+    alloc_req_warp = alloc_now.first[5:0];
+    alloc_req_count = alloc_now.count[6:0];
+    alloc_req_segments = alloc_now.segments[5:0];
+    if (alloc_state == 1 && alloc_ready_now) begin
+      for (int w = 0; w < 64; w++) begin
+        old_segments[w] = model.segments[w];
+        grower_mask[w] = w >= alloc_now.first && w < alloc_now.first + alloc_now.count &&
+                         alloc_now.segments > model.segments[w];
+        donor_mask[w] = w >= alloc_now.first && w < alloc_now.first + alloc_now.count &&
+                        alloc_now.segments < model.segments[w];
+      end
+      void'(model.take(alloc_now.first, alloc_now.count, alloc_now.segments));
+      alloc_state = 2;
+      alloc_take_tick = tick;
+      alloc_timeout = 4 * model.total_map_ops() + 2000;
+      if (verbose)
+        $display("TRACE %0d alloc take warp %0d count %0d segments %0d", tick, alloc_now.first, alloc_now.count,
+                 alloc_now.segments);
+      for (int b = 0; b < MAX_BANKS; b++)
+        hold_budget[b] = 2 * model.map_ops[b];
+    end
+
+    after_take = alloc_state == 2 && alloc_take_tick < tick;
+    for (int p = 0; p < PORTS; p++) begin
+      in_r1[p] = -1;
+      if (queued(p) == 0) begin
+        drive_port(p, 0, rand_below(64), rand_below(256), (p >= READ_PORTS && bg_on) ? rand_word() : '0);
+        continue;
+      end
+      id = ring_front(p);
+      drive_port(p, 1, requests[id].warp, requests[id].reg_index, requests[id].data);
+      requests[id].presented++;
+      if (requests[id].first_tick < 0)
+        requests[id].first_tick = tick;
+      if (ready_now[p]) begin
+        void'(ring_pop(p));
+        take(id, after_take);
+        in_r1[p] = id;
+      end
+    end
+
+    // Stalled requests come back in the next cycle at the earliest
+    for (int p = 0; p < PORTS; p++)
+      if (stalled[p] >= 0)
+        ring_push_front(p, stalled[p]);
+  endfunction
+
+  // ================================================================
+  // Waiting
+  // ================================================================
+  task automatic wait_ticks(int count);
+    repeat (count) @(tick_event);
+  endtask
+
+  function automatic bit engine_idle();
+    for (int p = 0; p < PORTS; p++)
+      if (queued(p) != 0 || in_r1[p] >= 0)
+        return 0;
+    for (int p = 0; p < READ_PORTS; p++)
+      if (queued(DUE + p) != 0)
+        return 0;
+    return alloc_idle();
+  endfunction
+
+  task automatic wait_idle(int limit = 20000);
+    int waited = 0;
+    while (!engine_idle() && waited < limit) begin
+      @(tick_event);
+      waited++;
+    end
+    if (!engine_idle())
+      bench_error($sformatf("requests still pending after %0d cycles", limit));
+    wait_ticks(2);
+  endtask
+
+  task automatic wait_ready(int limit = 200);
+    int waited = 0;
+    while (ready_now != 6'b111111 && waited < limit) begin
+      @(tick_event);
+      waited++;
+    end
+    bench_check(ready_now == 6'b111111, $sformatf("ports not ready after %0d cycles", limit));
+  endtask
+
+  task automatic alloc_run(int first, int count, int segments, int limit = 4000);
+    alloc_submit(first, count, segments);
+    @(tick_event);
+    while (!alloc_idle() && limit > 0) begin
+      @(tick_event);
+      limit--;
+    end
+    bench_check(alloc_idle(), $sformatf("reallocation warp %0d count %0d segments %0d did not end",
+                                        first, count, segments));
+  endtask
+
+  // ================================================================
+  // Register port
+  // ================================================================
+  int csr_accesses;
+  int csr_ack_tick;
+
+  task automatic csr_access(bit write, logic [15:0] address, logic [31:0] wdata, output logic [31:0] rdata,
+                            input int limit = 3000);
+    int waited;
+    @(negedge csr_clk);
+    csr_write = write;
+    csr_addr = address;
+    csr_wdata = wdata;
+    csr_req = 1;
+    waited = 0;
+    do begin
+      @(negedge csr_clk);
+      waited++;
+    end while (csr_ack !== 1'b1 && waited < limit);
+    rdata = csr_rdata;
+    csr_ack_tick = tick;
+    if (csr_ack !== 1'b1)
+      bench_error($sformatf("register 0x%04h: no csr_ack", address));
+    csr_req = 0;
+    waited = 0;
+    do begin
+      @(negedge csr_clk);
+      waited++;
+    end while (csr_ack !== 1'b0 && waited < limit);
+    bench_check(csr_ack === 1'b0, $sformatf("register 0x%04h: csr_ack stuck high", address));
+    csr_write = 0;
+    csr_addr = 16'(rand_below(65536));
+    csr_wdata = 32'(rng_next());
+    csr_accesses++;
+  endtask
+
+  task automatic csr_read(logic [15:0] address, output logic [31:0] rdata);
+    csr_access(0, address, 32'(rng_next()), rdata);
+  endtask
+
+  task automatic csr_write_reg(logic [15:0] address, logic [31:0] wdata);
+    logic [31:0] unused;
+    csr_access(1, address, wdata, unused);
+  endtask
+
+  task automatic csr_expect(logic [15:0] address, logic [31:0] expected, string name);
+    logic [31:0] value;
+    csr_read(address, value);
+    bench_check(value === expected, $sformatf("%s (0x%04h) read 0x%08h, expected 0x%08h",
+                                              name, address, value, expected));
+  endtask
+
+  // Allocation table and free counts against the model
+  task automatic csr_check_allocation(int warp_low = 0, int warp_high = 63);
+    for (int b = 0; b < NUM_BANKS; b++)
+      csr_expect(CSR_FREE_COUNT + 16'(b), 32'(model.free_slots[b]), $sformatf("FREE_COUNT[%0d]", b));
+    for (int w = warp_low; w <= warp_high; w++)
+      csr_expect(CSR_ALLOC + 16'(w), 32'(model.segments[w]), $sformatf("ALLOC[%0d]", w));
+  endtask
+
+  task automatic csr_check_counters();
+    if (model.counters_loose) begin
+      $display("NOTE counters not compared: an access met its own reallocation");
+      return;
+    end
+    csr_expect(CSR_RANGE_READS, 32'(model.range_reads), "RANGE_READS");
+    csr_expect(CSR_RANGE_WRITES, 32'(model.range_writes), "RANGE_WRITES");
+    csr_expect(CSR_ALLOC_ERRORS, 32'(model.alloc_errors), "ALLOC_ERRORS");
+  endtask
+
+  // ================================================================
+  // Resets
+  // ================================================================
+  // Reset edges fall between clock edges, as an asynchronous source would.
+  task automatic core_reset(int cycles = 6);
+    #(period_ns * 0.37);
+    rst_n = 0;
+    repeat (cycles) @(posedge clk);
+    #(period_ns * 0.21);
+    rst_n = 1;
+  endtask
+
+  task automatic power_on_reset();
+    rst_n = 0;
+    csr_rst_n = 0;
+    test_rst_n = 0;
+    repeat (8) @(posedge clk);
+    repeat (2) @(posedge csr_clk);
+    #(period_ns * 0.3);
+    rst_n = 1;
+    csr_rst_n = 1;
+    test_rst_n = 1;
+    wait_ready(INIT_CYCLES + 40);
+  endtask
+
+  // ================================================================
+  // Shared helpers of the runs
+  // ================================================================
+  // Write every register of warps [low, high] below their allocation.
+  task automatic fill_warps(int low, int high);
+    int port = READ_PORTS;
+    for (int w = low; w <= high; w++)
+      for (int r = 0; r < 4 * model.segments[w]; r++) begin
+        void'(submit(port, w, r, rand_word()));
+        port = (port == READ_PORTS) ? READ_PORTS + 1 : READ_PORTS;
+      end
+    wait_idle();
+  endtask
+
+  // Read back every register of warps [low, high] up to limit.
+  task automatic read_warps(int low, int high, int limit = 256);
+    int port = 0;
+    for (int w = low; w <= high; w++)
+      for (int r = 0; r < limit && r < 256; r++) begin
+        void'(submit(port, w, r));
+        port = (port + 1) % READ_PORTS;
+      end
+    wait_idle();
+  endtask
+
+  task automatic background(bit on, bit [5:0] ports = 6'b111111, bit [9:0] banks = '1,
+                            int warp_low = 0, int warp_high = 63);
+    bg_ports = ports;
+    bg_banks = banks & ((10'd1 << NUM_BANKS) - 10'd1);
+    bg_warp_low = warp_low;
+    bg_warp_high = warp_high;
+    bg_on = on;
+  endtask
+
+  // ================================================================
+  // Run 1: sustained conflict-free workload
+  // ================================================================
+  task automatic run_workload();
+    int cycles = 2400;
+    int start_tick;
+    int reads_start;
+    int writes_start;
+    int probe;
+    int latency;
+
+    // Latency probe on an idle block
+    probe = submit(0, 1, 0);
+    wait_ticks(1);
+    latency = -1;
+    for (int i = 0; i < 12 && latency < 0; i++) begin
+      @(tick_event);
+      if (rd_rsp_valid[0] === 1'b1)
+        latency = tick - requests[probe].take_tick;
+    end
+    wait_idle();
+
+    background(1);
+    wait_ticks(8);
+    start_tick = tick;
+    reads_start = reads_granted;
+    writes_start = writes_granted;
+    wait_ticks(cycles);
+    background(0);
+    bench_check(stalls_seen == 0, $sformatf("%0d stalls in conflict-free traffic", stalls_seen));
+    $display("FIGURE reads_per_cycle %0.3f", real'(reads_granted - reads_start) / real'(tick - start_tick));
+    $display("FIGURE writes_per_cycle %0.3f", real'(writes_granted - writes_start) / real'(tick - start_tick));
+    $display("FIGURE read_latency_cycles %0d", latency);
+    $display("FIGURE cycles %0d", tick);
+    bench_check(latency == LATENCY, $sformatf("read latency %0d cycles", latency));
+    wait_idle();
+  endtask
+
+  // ================================================================
+  // Run 2: conflicts, replays, fairness and map operation holds
+  // ================================================================
+  task automatic run_conflicts();
+    int hot;
+    int warp;
+    int reg_index;
+    int ids [$];
+    int start;
+    int granted_port1;
+    int parity;
+    int fair_worst = 0;
+
+    // Random conflicts on three banks, every port replaying its dropped
+    // request until it is granted
+    for (int i = 0; i < 600; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (!port_free(p) || rand_below(4) == 0)
+          continue;
+        hot = rand_below(3);
+        warp = rand_below(64);
+        reg_index = register_in_bank(warp, hot);
+        if (rand_below(10) == 0)
+          reg_index = 4 * model.segments[warp] + rand_below(256 - 4 * model.segments[warp]);
+        void'(submit(p, warp, reg_index, rand_word()));
+      end
+      @(tick_event);
+    end
+    wait_idle();
+    bench_check(stalls_seen > 100, $sformatf("only %0d stalls in the conflict traffic", stalls_seen));
+    bench_check(max_replays <= REPLAY_BOUND,
+                $sformatf("a request was granted only after %0d replays (bound %0d)", max_replays, REPLAY_BOUND));
+    $display("NOTE conflict traffic: %0d stalls, at most %0d replays of one request", stalls_seen, max_replays);
+
+    // Fairness: port 1 replays in even cycles against port 0 in even and
+    // port 2 in odd cycles, on one bank, at six phases of the rotation.
+    for (int phase = 0; phase < 6; phase++) begin
+      wait_ticks(phase + 1);
+      ids.delete();
+      start = tick + 1;
+      granted_port1 = 0;
+      for (int i = 0; i < 48; i++) begin
+        parity = (tick + 1 - start) % 2;
+        if (parity == 0) begin
+          if (queued(0) == 0) begin
+            warp = 16 + rand_below(8);
+            void'(submit(0, warp, register_in_bank(warp, 0)));
+          end
+          if (port_free(1)) begin
+            warp = 24 + rand_below(8);
+            ids.push_back(submit(1, warp, register_in_bank(warp, 0)));
+          end
+        end else if (queued(2) == 0) begin
+          warp = 32 + rand_below(8);
+          void'(submit(2, warp, register_in_bank(warp, 0)));
+        end
+        @(tick_event);
+      end
+      wait_idle();
+      foreach (ids[i]) begin
+        bench_check(replays(ids[i]) <= REPLAY_BOUND,
+                    $sformatf("fairness phase %0d: port 1 request %0d granted after %0d replays (bound %0d)",
+                              phase, i, replays(ids[i]), REPLAY_BOUND));
+        if (replays(ids[i]) > fair_worst)
+          fair_worst = replays(ids[i]);
+        if (requests[ids[i]].grant_tick >= 0)
+          granted_port1++;
+      end
+      bench_check(granted_port1 >= 8, $sformatf("fairness phase %0d: port 1 granted only %0d times",
+                                                phase, granted_port1));
+    end
+    $display("NOTE fairness pattern: port 1 granted after at most %0d replays", fair_worst);
+
+    // Map operations hold only their own banks: traffic on every bank
+    // while a small shrink and grow of one warp run.
+    fill_warps(0, 7);
+    background(1, 6'b111111, '1, 0, 31);
+    wait_ticks(20);
+    alloc_run(40, 1, NUM_BANKS - 2);
+    wait_ticks(10);
+    alloc_run(40, 1, NUM_BANKS);
+    wait_ticks(10);
+    alloc_run(41, 2, NUM_BANKS / 2);
+    wait_ticks(10);
+    alloc_run(41, 2, NUM_BANKS);
+    wait_ticks(10);
+    background(0);
+    wait_idle();
+    csr_check_allocation(40, 42);
+  endtask
+
+  // ================================================================
+  // Run 3: requests that meet on one register
+  // ================================================================
+  task automatic run_meetings();
+    int a;
+    int b;
+    int c;
+    int d;
+    int ids [$];
+    int granted;
+    word_t value;
+
+    fill_warps(1, 3);
+
+    // Two reads of one register
+    a = submit(0, 1, 5);
+    b = submit(1, 1, 5);
+    wait_idle();
+    bench_check((requests[a].stalls == 0) != (requests[b].stalls == 0),
+                "two reads of one register: not exactly one granted first");
+
+    // Four reads of one register
+    ids.delete();
+    for (int p = 0; p < READ_PORTS; p++)
+      ids.push_back(submit(p, 2, 9));
+    wait_idle();
+    granted = 0;
+    foreach (ids[i])
+      if (requests[ids[i]].stalls == 0)
+        granted++;
+    bench_check(granted == 1, $sformatf("four reads of one register: %0d granted at once", granted));
+
+    // Read and write of one register, in both grant orders over the runs
+    for (int i = 0; i < 6; i++) begin
+      a = submit(i % READ_PORTS, 3, 12 + i % 4);
+      b = submit(READ_PORTS + i % 2, 3, 12 + i % 4, rand_word());
+      wait_idle();
+      bench_check((requests[a].stalls == 0) != (requests[b].stalls == 0),
+                  "read and write of one register: not exactly one granted first");
+    end
+
+    // Both write ports on one register; the later grant stays
+    for (int i = 0; i < 4; i++) begin
+      a = submit(READ_PORTS, 2, 20 + i, rand_word());
+      b = submit(READ_PORTS + 1, 2, 20 + i, rand_word());
+      wait_idle();
+      bench_check((requests[a].stalls == 0) != (requests[b].stalls == 0),
+                  "both write ports on one register: not exactly one granted first");
+      c = submit(i, 2, 20 + i);
+      wait_idle();
+    end
+
+    // A read granted in the cycle after a write sees the new data
+    for (int i = 0; i < 4; i++) begin
+      value = rand_word();
+      a = submit(READ_PORTS + i % 2, 1, 4 * i + 1, value);
+      @(tick_event);
+      b = submit(i, 1, 4 * i + 1);
+      wait_idle();
+      bench_check(requests[b].grant_tick == requests[a].grant_tick + 1,
+                  $sformatf("read after write: grants in cycles %0d and %0d", requests[a].grant_tick,
+                            requests[b].grant_tick));
+    end
+
+    // A write and two reads of one register together, behind an earlier read
+    value = rand_word();
+    a = submit(0, 1, 30);
+    @(tick_event);
+    b = submit(READ_PORTS, 1, 30, value);
+    c = submit(1, 1, 30);
+    d = submit(2, 1, 30);
+    wait_idle();
+
+    // Accesses against map operations on their bank
+    background(1, 6'b111111, '1, 0, 15);
+    wait_ticks(10);
+    alloc_run(50, 1, NUM_BANKS - 1);
+    alloc_run(50, 1, NUM_BANKS);
+    background(0);
+    wait_idle();
+    a = submit(0, 50, 4 * NUM_BANKS - 1);
+    wait_idle();
+  endtask
+
+  // ================================================================
+  // Run 4: reallocation
+  // ================================================================
+  task automatic run_realloc();
+    int donor_read;
+    int id;
+    word_t value;
+    int ids [$];
+
+    fill_warps(0, 11);
+
+    // Shrink warps 4-11 to half while donor 5 reads a kept register
+    alloc_submit(4, 8, NUM_BANKS / 2);
+    for (int i = 0; i < 80; i++) begin
+      if (queued(3) == 0)
+        void'(submit(3, 5, 0));
+      @(tick_event);
+    end
+    wait_idle();
+    bench_check(alloc_completed == 1 && alloc_last_error == 0, "shrink of warps 4-11 did not end cleanly");
+    csr_check_allocation(0, 15);
+    read_warps(4, 5, 4 * NUM_BANKS);
+
+    // Grow warps 0-3 to 2B from the donors' slots; writes of warp 0 to a
+    // new segment are presented during the map sets and must not be lost.
+    alloc_submit(0, 4, 2 * NUM_BANKS);
+    while (alloc_state != 2)
+      @(tick_event);
+    ids.delete();
+    for (int i = 0; i < 4; i++) begin
+      ids.push_back(submit(READ_PORTS + i % 2, i, 4 * NUM_BANKS + 4 * i + 1, rand_word()));
+      @(tick_event);
+    end
+    for (int i = 0; i < 40; i++) begin
+      if (queued(3) == 0)
+        void'(submit(3, 6, 1));
+      @(tick_event);
+    end
+    wait_idle();
+    foreach (ids[i])
+      bench_check(requests[ids[i]].grant_tick > alloc_done_tick,
+                  $sformatf("write of growing warp %0d granted in cycle %0d, reallocation ended in %0d",
+                            i, requests[ids[i]].grant_tick, alloc_done_tick));
+    for (int i = 0; i < 4; i++)
+      void'(submit(i, i, 4 * NUM_BANKS + 4 * i + 1));
+    wait_idle();
+    read_warps(0, 3, 8 * NUM_BANKS);
+    csr_check_allocation(0, 15);
+
+    // One request with a donor and a grower; the donor reads every cycle
+    // through it, which must not hold the grow (drain counts end).
+    alloc_submit(3, 2, NUM_BANKS);
+    for (int i = 0; i < 120; i++) begin
+      for (int p = 0; p < 2; p++)
+        if (queued(p) == 0)
+          void'(submit(p, 3, 4 * p));
+      @(tick_event);
+    end
+    wait_idle();
+    bench_check(alloc_completed == 3 && alloc_last_error == 0, "donor and grower request did not end cleanly");
+    fill_warps(4, 4);
+    read_warps(3, 4, 4 * NUM_BANKS + 4);
+    csr_check_allocation(0, 15);
+
+    // Several map clears close together, then every free count
+    alloc_run(12, 4, 0);
+    csr_check_allocation(0, 63);
+    read_warps(12, 12, 8);
+    alloc_run(12, 4, NUM_BANKS);
+    fill_warps(12, 15);
+    read_warps(12, 15, 4 * NUM_BANKS);
+    csr_check_allocation(0, 15);
+    read_warps(0, 11, 4 * NUM_BANKS);
+    csr_check_counters();
+  endtask
+
+  // ================================================================
+  // Run 5: refused reallocation requests
+  // ================================================================
+  task automatic run_refused();
+    fill_warps(0, 7);
+
+    alloc_run(0, 1, 4 * NUM_BANKS + 1);
+    alloc_run(5, 0, NUM_BANKS / 2);
+    alloc_run(60, 5, NUM_BANKS / 2);
+    alloc_run(10, 1, NUM_BANKS + 1);
+    alloc_run(63, 1, 63);
+    bench_check(alloc_completed == 5 && alloc_last_error == 1, "refused requests did not all end");
+
+    // A request that changes nothing passes
+    alloc_run(0, 64, NUM_BANKS);
+
+    // Bank shortage: shrink warps 0-3, then grow warps 4-5 where the
+    // freed banks do not reach
+    alloc_run(0, 4, NUM_BANKS - 2);
+    alloc_run(4, 2, NUM_BANKS + 4);
+    bench_check(alloc_last_error == 1, "grow into banks without free slots was not refused");
+    csr_check_allocation(0, 63);
+    read_warps(0, 7, 4 * NUM_BANKS + 16);
+    csr_check_counters();
+    csr_write_reg(CSR_ALLOC_ERRORS, 32'h1);
+    model.alloc_errors = 0;
+    csr_check_counters();
+  endtask
+
+  // ================================================================
+  // Run 6: registers beyond the allocation
+  // ================================================================
+  task automatic run_range();
+    int limit;
+    int ids [$];
+    int outer [$];
+
+    fill_warps(7, 8);
+    limit = 4 * NUM_BANKS;
+    outer = '{limit, limit + 1, limit + 7, 127, 128, 129, 4 * limit, 200, 255};
+
+    foreach (outer[i]) begin
+      void'(submit(i % READ_PORTS, 7, outer[i]));
+      void'(submit(READ_PORTS + i % 2, 7, outer[i], rand_word()));
+    end
+    wait_idle();
+
+    // Out-of-range requests on all six ports at once are never stalled
+    for (int i = 0; i < 4; i++)
+      for (int p = 0; p < PORTS; p++)
+        void'(submit(p, 8, outer[(i + p) % outer.size()], rand_word()));
+    wait_idle();
+
+    // Mixed with in-range requests in the same bank
+    for (int i = 0; i < 8; i++) begin
+      void'(submit(0, 7, 4 * ((NUM_BANKS - 7 % NUM_BANKS) % NUM_BANKS)));
+      void'(submit(1, 7, 128 + 4 * i));
+      void'(submit(READ_PORTS, 7, 160 + i, rand_word()));
+      @(tick_event);
+    end
+    wait_idle();
+    read_warps(7, 8, limit);
+    csr_check_counters();
+
+    // A shrunk warp loses its upper registers
+    alloc_run(20, 1, 2);
+    read_warps(20, 20, 4 * NUM_BANKS);
+    csr_check_counters();
+
+    // Writing a counter clears it
+    csr_write_reg(CSR_RANGE_READS, 32'hFFFF_FFFF);
+    csr_write_reg(CSR_RANGE_WRITES, 32'h0);
+    model.range_reads = 0;
+    model.range_writes = 0;
+    csr_check_counters();
+    void'(submit(2, 9, 255));
+    wait_idle();
+    csr_check_counters();
+  endtask
+
+  // ================================================================
+  // Run 7: register port
+  // ================================================================
+  task automatic run_csr();
+    logic [31:0] value;
+    int unmapped [$];
+
+    background(1, 6'b111111, '1, 0, 63);
+    csr_expect(CSR_ID, {16'h4E52, 16'(NUM_BANKS)}, "ID");
+    csr_expect(CSR_STATUS, 32'h1, "STATUS");
+    for (int s = 0; s < 8; s++)
+      csr_expect(CSR_BIST_FAIL + 16'(s), 32'h0, $sformatf("BIST_FAIL[%0d]", s));
+    csr_check_allocation(0, 63);
+    background(0);
+    wait_idle();
+    csr_check_counters();
+
+    // Read-only registers ignore writes
+    csr_write_reg(CSR_ID, 32'h1234_5678);
+    csr_write_reg(CSR_STATUS, 32'hFFFF_FFFF);
+    csr_write_reg(CSR_FREE_COUNT, 32'h0000_0011);
+    csr_write_reg(CSR_ALLOC + 16'd3, 32'h0000_0002);
+    csr_write_reg(CSR_BIST_FAIL + 16'd2, 32'hFFFF);
+    csr_write_reg(CSR_BIST_CTRL, 32'h0000_0000);
+    csr_expect(CSR_ID, {16'h4E52, 16'(NUM_BANKS)}, "ID after write");
+    csr_expect(CSR_STATUS, 32'h1, "STATUS after writes");
+    csr_expect(CSR_FREE_COUNT, 32'h0, "FREE_COUNT[0] after write");
+    csr_expect(CSR_ALLOC + 16'd3, 32'(NUM_BANKS), "ALLOC[3] after write");
+    csr_expect(CSR_BIST_FAIL + 16'd2, 32'h0, "BIST_FAIL[2] after write");
+    csr_expect(CSR_BIST_CTRL, 32'h0, "BIST_CTRL");
+
+    // Counters count, and a write clears them
+    for (int i = 0; i < 3; i++)
+      void'(submit(i, 30 + i, 250));
+    for (int i = 0; i < 2; i++)
+      void'(submit(READ_PORTS + i, 30 + i, 251, rand_word()));
+    alloc_run(0, 0, 1);
+    wait_idle();
+    csr_check_counters();
+    csr_write_reg(CSR_RANGE_READS, 32'h5);
+    model.range_reads = 0;
+    csr_check_counters();
+    csr_write_reg(CSR_RANGE_WRITES, 32'h5);
+    model.range_writes = 0;
+    csr_write_reg(CSR_ALLOC_ERRORS, 32'h5);
+    model.alloc_errors = 0;
+    csr_check_counters();
+
+    // Unmapped addresses read zero and ignore writes
+    unmapped = '{16'h0006, 16'h000F, 16'h0018, 16'h001F, 16'h0020 + NUM_BANKS, 16'h003F,
+                 16'h0080, 16'h00C0, 16'h0100, 16'h1040, 16'h8001, 16'hFFFF};
+    foreach (unmapped[i]) begin
+      csr_write_reg(16'(unmapped[i]), 32'hA5A5_5A5A);
+      csr_expect(16'(unmapped[i]), 32'h0, $sformatf("unmapped 0x%04h", unmapped[i]));
+    end
+    csr_check_counters();
+    csr_check_allocation(0, 3);
+
+    // Reallocation busy while a long request runs
+    fill_warps(0, 0);
+    alloc_submit(32, 32, NUM_BANKS / 2);
+    wait_ticks(3);
+    csr_read(CSR_STATUS, value);
+    if (model.active)
+      bench_check(value[STATUS_REALLOC] === 1'b1, $sformatf("STATUS 0x%08h without realloc busy during a reallocation",
+                                                            value));
+    wait_idle();
+    csr_expect(CSR_STATUS, 32'h1, "STATUS after reallocation");
+    csr_check_allocation(0, 63);
+  endtask
+
+  // ================================================================
+  // Run 8: BIST during a reallocation, then every warp
+  // ================================================================
+  task automatic run_bist();
+    logic [31:0] value;
+    int waited;
+    int taken_before;
+
+    fill_warps(0, 1);
+    alloc_run(32, 32, NUM_BANKS / 2);
+    bench_check(alloc_last_error == 0, "shrink before BIST refused");
+
+    // Grow warps 0-31 and start BIST while their map sets run
+    alloc_submit(0, 32, NUM_BANKS + NUM_BANKS / 2);
+    wait_ticks(2);
+    bist_requested = 1;
+    csr_write_reg(CSR_BIST_CTRL, 32'h1);
+    bench_check(model.active || alloc_last_error == 1, "reallocation ended before BIST started");
+
+    // Requests presented during BIST must wait for ready
+    for (int p = 0; p < PORTS; p++)
+      void'(submit(p, 40 + p, p, rand_word()));
+    csr_read(CSR_STATUS, value);
+    bench_check(value[STATUS_BIST] === 1'b1 && value[STATUS_READY] === 1'b0,
+                $sformatf("STATUS 0x%08h during BIST", value));
+    bench_check(ready_now == 6'b0, "ports ready during BIST");
+
+    waited = 0;
+    do begin
+      repeat (20) @(negedge csr_clk);
+      csr_read(CSR_STATUS, value);
+      waited++;
+    end while (!(value[STATUS_DONE] === 1'b1 && value[STATUS_READY] === 1'b1) && waited < 400);
+    bench_check(value[STATUS_DONE] === 1'b1 && value[STATUS_FAILED] === 1'b0 && value[STATUS_BIST] === 1'b0,
+                $sformatf("STATUS 0x%08h after BIST", value));
+    bench_check(alloc_completed == 2 && alloc_last_error == 1, "reallocation not ended with alloc_error by BIST");
+    wait_idle();
+    model.bist_done();
+    bist_requested = 0;
+    for (int s = 0; s < 8; s++)
+      csr_expect(CSR_BIST_FAIL + 16'(s), 32'h0, $sformatf("BIST_FAIL[%0d]", s));
+    csr_check_allocation(0, 63);
+
+    // Every warp after BIST: the default allocation, nothing grown
+    fill_warps(0, 63);
+    read_warps(0, 63, 4 * NUM_BANKS + 4);
+    csr_expect(CSR_ALLOC_ERRORS, 32'h1, "ALLOC_ERRORS after the aborted request");
+  endtask
+
+  // ================================================================
+  // Run 9: each reset alone in mid-traffic
+  // ================================================================
+  task automatic run_resets();
+    logic [31:0] value;
+    int first_id [$];
+    int stalls_before;
+    int release_at;
+    bit pending_done;
+
+    fill_warps(0, 7);
+    for (int i = 0; i < 3; i++)
+      void'(submit(i, 2, 200));
+    wait_idle();
+
+    // Core reset with traffic and a reallocation running, and a register
+    // read pending across it
+    background(1, 6'b111111, '1, 0, 31);
+    alloc_submit(32, 32, 2);
+    wait_ticks(30);
+    pending_done = 0;
+    fork
+      begin
+        wait (rst_n === 1'b0);
+        @(negedge csr_clk);
+        csr_read(CSR_ID, value);
+        pending_done = 1;
+      end
+    join_none
+    core_reset(8);
+    bench_check(!model.active, "reallocation survived a core reset");
+
+    // An access in the first cycle after the reset ends
+    first_id.delete();
+    for (int p = 0; p < PORTS; p++)
+      first_id.push_back(submit(p, 8 + p, register_in_bank(8 + p, p), rand_word()));
+    @(tick_event);
+    release_at = release_tick;
+    wait_ready(INIT_CYCLES + 40);
+    wait_idle();
+    foreach (first_id[i])
+      bench_check(requests[first_id[i]].take_tick - release_at >= INIT_CYCLES,
+                  $sformatf("port %0d took a request %0d cycles after the core reset", i,
+                            requests[first_id[i]].take_tick - release_at));
+    wait (pending_done);
+    bench_check(csr_ack_tick - release_at >= INIT_CYCLES,
+                $sformatf("register read acknowledged %0d cycles after the core reset", csr_ack_tick - release_at));
+    bench_check(value === {16'h4E52, 16'(NUM_BANKS)}, $sformatf("ID read across core reset gave 0x%08h", value));
+    csr_check_allocation(0, 63);
+    csr_check_counters();
+    fill_warps(0, 7);
+    read_warps(0, 7, 4 * NUM_BANKS + 4);
+
+    // Register port reset alone: core traffic carries on untouched
+    void'(submit(0, 3, 250));
+    void'(submit(1, 4, 251));
+    wait_idle();
+    stalls_before = stalls_seen;
+    background(1, 6'b111111, '1, 0, 31);
+    wait_ticks(20);
+    @(negedge csr_clk);
+    csr_rst_n = 0;
+    repeat (3) @(negedge csr_clk);
+    #2.3;
+    csr_rst_n = 1;
+    @(negedge csr_clk);
+    bench_check(csr_ack === 1'b0, "csr_ack high after register port reset");
+    // A register access in the first cycle after the reset ends
+    csr_check_counters();
+    background(0);
+    wait_idle();
+    bench_check(stalls_seen == stalls_before,
+                $sformatf("%0d stalls in conflict-free traffic around the register port reset",
+                          stalls_seen - stalls_before));
+
+    // Test clock reset alone: no effect on the core
+    stalls_before = stalls_seen;
+    background(1, 6'b111111, '1, 0, 31);
+    wait_ticks(15);
+    @(negedge test_clk);
+    test_rst_n = 0;
+    repeat (4) @(negedge test_clk);
+    #0.2;
+    test_rst_n = 1;
+    @(tick_event);
+    background(0);
+    first_id.delete();
+    for (int p = 0; p < PORTS; p++)
+      if (queued(p) == 0)
+        first_id.push_back(submit(p, 40 + p, register_in_bank(40 + p, p), rand_word()));
+    wait_idle();
+    foreach (first_id[i])
+      bench_check(requests[first_id[i]].stalls == 0 && requests[first_id[i]].presented == 1,
+                  "access in the first cycle after the test reset was not taken and granted");
+    bench_check(stalls_seen == stalls_before,
+                $sformatf("%0d stalls in conflict-free traffic around the test reset", stalls_seen - stalls_before));
+    read_warps(0, 7, 4 * NUM_BANKS);
+    csr_check_counters();
+  endtask
+
+  // ================================================================
+  // Run 10: overwrites, back-to-back writes and random mixed traffic
+  // ================================================================
+  task automatic run_mixed();
+    int a;
+    int bank;
+    int warp;
+    int reg_index;
+    int hot [$];
+
+    // Overwrite replaces the word: 0x0F then 0xF0, ones then zeros
+    a = submit(READ_PORTS, 9, 2, pattern_word(8'h0F));
+    wait_idle();
+    a = submit(READ_PORTS, 9, 2, pattern_word(8'hF0));
+    a = submit(READ_PORTS + 1, 9, 3, pattern_word(8'hFF));
+    wait_idle();
+    a = submit(READ_PORTS + 1, 9, 3, pattern_word(8'h00));
+    @(tick_event);
+    void'(submit(0, 9, 2));
+    @(tick_event);
+    void'(submit(1, 9, 3));
+    wait_idle();
+
+    // Back-to-back writes on both ports to different banks, then read back
+    for (int i = 0; i < 8; i++) begin
+      void'(submit(READ_PORTS, 10, 4 * i, rand_word()));
+      void'(submit(READ_PORTS + 1, 11, 4 * ((i + 4) % NUM_BANKS) + 1, rand_word()));
+      @(tick_event);
+    end
+    wait_idle();
+    read_warps(10, 11, 4 * NUM_BANKS);
+
+    // Random traffic with a small hot set, replays and out-of-range requests
+    for (int i = 0; i < 24; i++)
+      hot.push_back(key_of(rand_below(48), rand_below(4 * NUM_BANKS)));
+    for (int i = 0; i < 1400; i++) begin
+      if (i == 500)
+        alloc_submit(48 + rand_below(4), 4, rand_below(NUM_BANKS));
+      if (i == 900)
+        alloc_submit(48, 8, NUM_BANKS);
+      for (int p = 0; p < PORTS; p++) begin
+        if (!port_free(p) || rand_below(5) == 0)
+          continue;
+        case (rand_below(8))
+          0, 1: begin
+            a = hot[rand_below(hot.size())];
+            warp = a / 256;
+            reg_index = a % 256;
+          end
+          2: begin
+            warp = rand_below(48);
+            reg_index = 4 * model.segments[warp] + rand_below(256 - 4 * model.segments[warp]);
+          end
+          default: begin
+            warp = rand_below(48);
+            reg_index = rand_below(4 * model.segments[warp]);
+          end
+        endcase
+        void'(submit(p, warp, reg_index, rand_word()));
+      end
+      @(tick_event);
+    end
+    wait_idle();
+    bench_check(max_replays <= REPLAY_BOUND,
+                $sformatf("a request was granted only after %0d replays (bound %0d)", max_replays, REPLAY_BOUND));
+    read_warps(0, 47, 4 * NUM_BANKS);
+    csr_check_counters();
+    csr_check_allocation(48, 63);
+  endtask
+
+  // ================================================================
+  // Watchdog
+  // ================================================================
+  initial begin
+    watchdog_us = 400.0;
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    #(watchdog_us * 1000.0);
+    bench_error($sformatf("watchdog: run not finished after %0.0f us", watchdog_us));
+    finish_run();
+  end
+
+  function automatic void finish_run();
+    $display("NOTE %0d reads and %0d writes granted, %0d reads compared, %0d stalls, %0d register accesses",
+             reads_granted, writes_granted, checked_reads, stalls_seen, csr_accesses);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // Stop a failing run early to keep mutant runs short
+  always @(tick_event)
+    if (errors > MAX_ERRORS)
+      finish_run();
+
+  // ================================================================
+  // Main
+  // ================================================================
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    verbose = $test$plusargs("verbose");
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    period_ns = 0.943;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+    model = new(NUM_BANKS);
+
+    errors = 0;
+    tick = 0;
+    armed = 0;
+    in_reset = 0;
+    release_tick = -1;
+    ready_seen = 1;
+    alloc_state = 0;
+    hold_until = -1;
+    alloc_done_tick = -1;
+    bist_requested = 0;
+    bg_on = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      in_r1[p] = -1;
+      last_id[p] = -1;
+    end
+
+    rst_n = 1;
+    csr_rst_n = 1;
+    test_rst_n = 1;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    csr_req = 0;
+    csr_write = 0;
+    csr_addr = '0;
+    csr_wdata = '0;
+    rd_req_valid = '0;
+    rd_req_warp = '0;
+    rd_req_reg = '0;
+    wr_req_valid = '0;
+    wr_req_warp = '0;
+    wr_req_reg = '0;
+    wr_req_data0 = '0;
+    wr_req_data1 = '0;
+    alloc_req_valid = 0;
+    alloc_req_warp = '0;
+    alloc_req_count = '0;
+    alloc_req_segments = '0;
+
+    $display("NOTE run %s, seed %0d, clk period %0.3f ns, %0d banks", test_name, seed, period_ns, NUM_BANKS);
+    #1;
+    power_on_reset();
+
+    case (test_name)
+      "workload":  run_workload();
+      "conflicts": run_conflicts();
+      "meetings":  run_meetings();
+      "realloc":   run_realloc();
+      "refused":   run_refused();
+      "range":     run_range();
+      "csr":       run_csr();
+      "bist":      run_bist();
+      "resets":    run_resets();
+      "mixed":     run_mixed();
+      default:     bench_error($sformatf("unknown run %s", test_name));
+    endcase
+    wait_idle();
+    finish_run();
+  end
+
+endmodule
