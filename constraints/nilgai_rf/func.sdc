@@ -10,6 +10,10 @@ create_clock -name clk      -period 943   [get_ports clk]
 create_clock -name csr_clk  -period 10000 [get_ports csr_clk]
 create_clock -name test_clk -period 1250  [get_ports test_clk]
 
+# The phase buffers carry the shift clocks' source pins and the muxes select
+# each clock, so the repairs must neither resize nor remove them.
+set_dont_touch [get_cells {u_test_clock_gen.u_phase_buf?.u_cell u_test_clock_gen.u_*mux*.u_cell}]
+
 # Functional mode holds both test controls low. The clock muxes then pass clk
 # and csr_clk, the reset synchronizers drive their outputs and every scan flop
 # takes its data input.

@@ -23,6 +23,10 @@ foreach phase {0 1 2 3} {
 create_generated_clock -name test_ph0_out -combinational -master_clock shift_ph0 \
   -source [get_pins u_test_clock_gen.u_phase_buf0.u_cell/Y] [get_ports test_ph0_out]
 
+# The phase buffers carry the shift clocks' source pins and the muxes select
+# each clock, so the repairs must neither resize nor remove them.
+set_dont_touch [get_cells {u_test_clock_gen.u_phase_buf?.u_cell u_test_clock_gen.u_*mux*.u_cell}]
+
 # Shift holds both test controls high. The clock muxes then pass the phases,
 # the core and register-port reset synchronizers are bypassed, every scan flop
 # takes its scan input and every macro enable is held low.
