@@ -388,11 +388,14 @@ module nilgai_rf
   // Slices
   // ------------------------------------------------------------------
 
+  // The slice is a hardened partition, so it is instantiated without a
+  // parameter override and takes its bank count from its own default.
+  // That default must equal NUM_BANKS here, or the grant buses differ in
+  // width at every slice port.
+
   assign scan_out[SCAN_PORTS-1 -: TOP_CHAINS] = '0;
 
-  rf_slice #(
-    .NUM_BANKS (NUM_BANKS)
-  ) u_slice0 (
+  rf_slice u_slice0 (
     .clk           (slice_clk[0]),
     .rst_n         (slice_rst_q[0]),
     .grt_valid     (grt_valid[0*NUM_BANKS +: NUM_BANKS]),
@@ -419,9 +422,7 @@ module nilgai_rf
     .scan_out      (scan_out[0*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
-  rf_slice #(
-    .NUM_BANKS (NUM_BANKS)
-  ) u_slice1 (
+  rf_slice u_slice1 (
     .clk           (slice_clk[1]),
     .rst_n         (slice_rst_q[1]),
     .grt_valid     (grt_valid[1*NUM_BANKS +: NUM_BANKS]),
@@ -448,9 +449,7 @@ module nilgai_rf
     .scan_out      (scan_out[1*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
-  rf_slice #(
-    .NUM_BANKS (NUM_BANKS)
-  ) u_slice2 (
+  rf_slice u_slice2 (
     .clk           (slice_clk[2]),
     .rst_n         (slice_rst_q[2]),
     .grt_valid     (grt_valid[2*NUM_BANKS +: NUM_BANKS]),
@@ -477,9 +476,7 @@ module nilgai_rf
     .scan_out      (scan_out[2*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
-  rf_slice #(
-    .NUM_BANKS (NUM_BANKS)
-  ) u_slice3 (
+  rf_slice u_slice3 (
     .clk           (slice_clk[3]),
     .rst_n         (slice_rst_q[3]),
     .grt_valid     (grt_valid[3*NUM_BANKS +: NUM_BANKS]),
@@ -506,9 +503,7 @@ module nilgai_rf
     .scan_out      (scan_out[3*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
-  rf_slice #(
-    .NUM_BANKS (NUM_BANKS)
-  ) u_slice4 (
+  rf_slice u_slice4 (
     .clk           (slice_clk[0]),
     .rst_n         (slice_rst_q[0]),
     .grt_valid     (grt_valid[0*NUM_BANKS +: NUM_BANKS]),
@@ -535,9 +530,7 @@ module nilgai_rf
     .scan_out      (scan_out[4*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
-  rf_slice #(
-    .NUM_BANKS (NUM_BANKS)
-  ) u_slice5 (
+  rf_slice u_slice5 (
     .clk           (slice_clk[1]),
     .rst_n         (slice_rst_q[1]),
     .grt_valid     (grt_valid[1*NUM_BANKS +: NUM_BANKS]),
@@ -564,9 +557,7 @@ module nilgai_rf
     .scan_out      (scan_out[5*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
-  rf_slice #(
-    .NUM_BANKS (NUM_BANKS)
-  ) u_slice6 (
+  rf_slice u_slice6 (
     .clk           (slice_clk[2]),
     .rst_n         (slice_rst_q[2]),
     .grt_valid     (grt_valid[2*NUM_BANKS +: NUM_BANKS]),
@@ -593,9 +584,7 @@ module nilgai_rf
     .scan_out      (scan_out[6*SLICE_CHAINS +: SLICE_CHAINS])
   );
 
-  rf_slice #(
-    .NUM_BANKS (NUM_BANKS)
-  ) u_slice7 (
+  rf_slice u_slice7 (
     .clk           (slice_clk[3]),
     .rst_n         (slice_rst_q[3]),
     .grt_valid     (grt_valid[3*NUM_BANKS +: NUM_BANKS]),
