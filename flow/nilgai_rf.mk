@@ -20,7 +20,7 @@ TOP_SOURCES ?= $(TOP_ROOT)/rtl/nilgai_rf_pkg.sv \
                $(TOP_ROOT)/rtl/slice/rf_slice.sv \
                $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv))
 TOP_SDC     ?= $(TOP_ROOT)/constraints/nilgai_rf/func.sdc
-TOP_PARAMS  ?= NUM_BANKS=8
+TOP_PARAMS  ?= NUM_BANKS=10
 
 # The hardened slice's abstract and slow timing view once its flow has
 # written them, else placeholders of the planned outline, pin windows and

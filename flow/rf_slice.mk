@@ -20,7 +20,7 @@ SLICE_SOURCES ?= $(ROOT)/rtl/nilgai_rf_pkg.sv \
                  $(sort $(wildcard $(ROOT)/rtl/lib/*.sv)) \
                  $(sort $(wildcard $(ROOT)/rtl/slice/*.sv))
 SLICE_SDC     ?= $(ROOT)/constraints/rf_slice/func.sdc
-SLICE_PARAMS  ?= NUM_BANKS=8
+SLICE_PARAMS  ?= NUM_BANKS=10
 SDC_HELPER_DIR ?= /opt/signoff
 SLICE_SDC_ALL := $(sort $(SLICE_SDC) $(wildcard $(dir $(SLICE_SDC))*.sdc))
 

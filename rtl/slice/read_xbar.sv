@@ -5,7 +5,7 @@
 module read_xbar
   import nilgai_rf_pkg::*;
 #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 10
 ) (
   input  logic                                  clk,
   input  logic [NUM_BANKS-1:0][LANE_BITS-1:0]   bank_rdata,

@@ -5,7 +5,7 @@
 module rf_slice
   import nilgai_rf_pkg::*;
 #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 10
 ) (
   input  logic                            clk,
   input  logic                            rst_n,

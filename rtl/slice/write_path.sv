@@ -5,7 +5,7 @@
 module write_path
   import nilgai_rf_pkg::*;
 #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 10
 ) (
   input  logic                                 clk,
   input  logic [LANE_BITS-1:0]                 wr_data0,

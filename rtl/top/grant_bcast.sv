@@ -5,7 +5,7 @@
 module grant_bcast
   import nilgai_rf_pkg::*;
 #(
-  parameter int NUM_BANKS = 8,
+  parameter int NUM_BANKS = 10,
   parameter int COLUMNS   = 4
 ) (
   input  logic                           clk,

@@ -5,7 +5,7 @@
 module nilgai_rf
   import nilgai_rf_pkg::*;
 #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 10
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
