@@ -98,7 +98,7 @@ bench-banks: $(BENCH_DIR)/files.f
 	    -Mdir $$dir -f $$dir.f > $$dir.log 2>&1 || { tail -20 $$dir.log; exit 1; }; \
 	  for run in $(BANK_RUNS); do \
 	    log=$$dir/$$(echo $$run | tr -d '+').log; \
-	    $$dir/Vnilgai_rf_banks_tb +$$run +period_ns=0.943 > $$log 2>&1; \
+	    $$dir/Vnilgai_rf_banks_tb +$$run +banks=$$banks +period_ns=0.943 > $$log 2>&1; \
 	    result=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	    echo "banks $$banks $$run: $${result:-no verdict}"; \
 	    [ "$$result" = "BENCH PASS" ] || status=1; \
