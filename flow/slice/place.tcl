@@ -49,6 +49,7 @@ global_placement -timing_driven -density $place_density -incremental
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 global_connect

@@ -16,7 +16,8 @@ set share_data_strip    0.40
 set share_channels      0.40
 set share_control_strip 0.20
 
-# Rows shorter than this beside a macro get no tap, so they are dropped
+# Rows shorter than this beside a macro get no tap, so they are dropped. The
+# channels are kept wider than this and the two halos.
 set row_min_width       14.0
 set tap_distance        25.0
 set tap_master          TAPCELL_ASAP7_75t_R
@@ -65,6 +66,7 @@ set synchronizer_first  {{stage_q[0]}}
 
 set place_density       0.60
 set max_fanout          24
+set setup_margin        10
 set physical_only_cells {TAPCELL_ASAP7_75t_R}
 set dont_use_cells {
   *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
