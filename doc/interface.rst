@@ -192,7 +192,9 @@ allocation is given below. Where the order is free, the table says so.
        served with the allocation of that moment, and the order is free. A
        request taken later is served with the new allocation.
    * - An access by a donor of a reallocation
-     - A request to a segment the donor keeps is served normally. A request
+     - A request to a segment the donor keeps is served normally, except
+       that a request taken in the take cycle itself is dropped, because the
+       group's growers are not yet known in that cycle. A request
        to a segment it loses is served with the old allocation if it is taken
        in or before the take cycle, and is beyond the allocation if it is
        taken after ``alloc_done``. Between the two, either outcome can occur

@@ -266,7 +266,7 @@ module csr_port
     if (addr_q == CSR_ID) begin
       read_value = {CSR_ID_VALUE_HI, 8'h00, 8'(NUM_BANKS)};
     end else if (addr_q == CSR_STATUS) begin
-      read_value = {26'd0, bist_failed, bist_complete_q, bist_busy, realloc_busy, init_busy, ports_enable};
+      read_value = {26'd0, bist_failed, bist_complete_q, realloc_busy, bist_busy, init_busy, ports_enable};
     end else if (addr_q == CSR_RANGE_READS) begin
       read_value = range_reads_q;
     end else if (addr_q == CSR_RANGE_WRITES) begin

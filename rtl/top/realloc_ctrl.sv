@@ -251,6 +251,11 @@ module realloc_ctrl
     end
   end
 
+  // Ready stays low through the alloc_done cycle
+  logic ending;
+
+  assign ending = abort | (state_q == FINISH) | (state_q == REFUSE);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= IDLE;
@@ -259,8 +264,8 @@ module realloc_ctrl
       error_q <= 1'b0;
     end else begin
       state_q <= state_next;
-      ready_q <= ports_enable & (state_next == IDLE) & ~take;
-      done_q  <= abort | (state_q == FINISH) | (state_q == REFUSE);
+      ready_q <= ports_enable & (state_next == IDLE) & ~take & ~ending;
+      done_q  <= ending;
       error_q <= abort | (state_q == REFUSE);
     end
   end
