@@ -32,7 +32,10 @@ set pin_layer           M3
 set data_ports          {wr_data0 wr_data1 rd_data0 rd_data1 rd_data2 rd_data3}
 set scan_ports          {scan_in scan_out}
 set scan_pin_span       8.0
-set control_window_end  85.0
+# The top's keep-out lies above slices 2 and 6: control pins end 10 um short
+# of it, at 70.25 um of slice x for the 199.8 um slice and 95.8 um for the
+# 250.83 um one, so the window ends at the smaller.
+set control_window_end  70.0
 set edge_margin         1.0
 
 # ------------------------------------------------------------------------------
