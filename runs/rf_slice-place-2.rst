@@ -93,8 +93,7 @@ Map return register to pin          +236.0 ps
 4. Open points
 ==============
 
-- The control pin window still ends at 85 um of slice x, which the top's
-  keep-out was derived for at the first estimate of a 225 um slice. The
-  slice is now 250.83 um wide, so the window must be checked against the
-  placed keep-out again.
+- The control pin window ended at 85 um of slice x in this run, past the
+  70.25 um limit that the top's first placement gave for the 199.8 um slice.
+  The run rf_slice-place-3 moves it.
 - Global routing, hold repair and the clock tree were not run.

@@ -3,3 +3,4 @@ rf_slice-place-1,rf_slice,place,13.5,0.0,-5.2,,,25894.1,5402a9e,full size B=8; 1
 nilgai_rf-place-1,nilgai_rf,place,-273.2,-30843.3,-13.8,,,265169.4,bd35730,slice LEF of its first run with a placeholder slice timing view; ideal clocks; stall +9.9 ps; grant broadcast +9.6 ps; BIST result capture fails; control pin window 84.8 over the 70.3 um limit
 nilgai_rf-place-2,nilgai_rf,place,-63.0,-5440.4,-13.8,,,265169.4,7353410,routing held to M2-M7; RTL of c52e11c with grant_bcast edited in the working tree; placeholder slice timing view; ideal clocks; stall +72.6 ps; grant broadcast +49.7 ps; only BIST result capture fails
 rf_slice-place-2,rf_slice,place,99.5,0.0,-5.7,,,32168.9,f18c002,B=10; 250.83 x 128.25 um; 52.4% utilization; ideal clocks; -37.8 ps before the channel and repair fixes
+rf_slice-place-3,rf_slice,place,79.5,0.0,-5.8,,,32168.9,a8a62a0,B=10; control pin window moved from 84.8 to 69.9 um of slice x; ideal clocks
