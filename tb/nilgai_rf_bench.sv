@@ -522,7 +522,9 @@ module nilgai_rf_bench
         bench_check(ready_now == 6'b0 && !alloc_ready_now, "ready high in reset");
         bench_check(rd_rsp_valid === 4'b0, "read response in reset");
         bench_check(stall_now == 6'b0, "stall in reset");
-        bench_check(alloc_done === 1'b0, "alloc_done in reset");
+        bench_check(alloc_done === 1'b0 && alloc_error === 1'b0, "alloc_done or alloc_error in reset");
+        if ({rd_rsp_data0, rd_rsp_data1, rd_rsp_data2, rd_rsp_data3} !== '0)
+          bench_error("read data nonzero in reset");
       end
       release_tick = -1;
     end else if (in_reset) begin
@@ -566,6 +568,26 @@ module nilgai_rf_bench
     bench_check(!$isunknown(rd_rsp_valid) && !$isunknown(rd_rsp_error), "unknown read response");
     bench_check(!$isunknown(alloc_done) && !$isunknown(alloc_error), "unknown alloc_done or alloc_error");
   endfunction
+
+  // ------------------------------------------------------------
+  // Register port outputs
+  // ------------------------------------------------------------
+  bit csr_armed;
+  int csr_reset_edges;
+
+  always @(negedge csr_clk) begin : csr_watch
+    if (csr_rst_n !== 1'b1) begin
+      csr_armed = 1;
+      csr_reset_edges++;
+      if (csr_reset_edges >= 2 && (csr_ack !== 1'b0 || csr_rdata !== '0))
+        bench_error("csr_ack or csr_rdata nonzero in register port reset");
+    end else if (csr_armed && $isunknown(csr_ack)) begin
+      csr_reset_edges = 0;
+      bench_error("unknown csr_ack");
+    end else begin
+      csr_reset_edges = 0;
+    end
+  end
 
   // ------------------------------------------------------------
   // Reallocation end
