@@ -590,6 +590,36 @@ module nilgai_rf_bench
   end
 
   // ------------------------------------------------------------
+  // Shift phase 0 at its pin
+  // ------------------------------------------------------------
+  // test_ph0_out divides test_clk by four with a 50% duty, so it holds each
+  // level for exactly two test_clk cycles, and stands still in test reset.
+  int   phase_run;
+  logic phase_last;
+  int   phase_edges;
+
+  always @(negedge test_clk) begin : phase_watch
+    if (test_rst_n !== 1'b1) begin
+      phase_run = 0;
+      phase_edges = 0;
+    end else begin
+      phase_edges++;
+      if (test_ph0_out === phase_last) begin
+        phase_run++;
+      end else begin
+        if (phase_edges > 4 && phase_run != 2)
+          bench_error($sformatf("test_ph0_out held a level for %0d test_clk cycles", phase_run));
+        phase_run = 1;
+      end
+      if (phase_edges > 4 && phase_run > 2)
+        bench_error("test_ph0_out stopped while the test clock divider runs");
+      if (phase_edges > 4 && $isunknown(test_ph0_out))
+        bench_error("unknown test_ph0_out");
+    end
+    phase_last = test_ph0_out;
+  end
+
+  // ------------------------------------------------------------
   // Reallocation end
   // ------------------------------------------------------------
   function automatic void watch_alloc();
@@ -1536,6 +1566,11 @@ module nilgai_rf_bench
     fill_warps(0, 63);
     read_warps(0, 63, 4 * num_banks + 4);
     csr_expect(CSR_ALLOC_ERRORS, 32'h1, "ALLOC_ERRORS after the aborted request");
+
+    // BIST done lasts until the next core reset
+    core_reset(8);
+    wait_ready(INIT_CYCLES + 40);
+    csr_expect(CSR_STATUS, 32'h1, "STATUS after a core reset that follows BIST");
   endtask
 
   // ================================================================
@@ -1546,6 +1581,7 @@ module nilgai_rf_bench
     int first_id [$];
     int stalls_before;
     int release_at;
+    logic phase_level;
     bit pending_done;
 
     fill_warps(0, 7);
@@ -1619,7 +1655,12 @@ module nilgai_rf_bench
     wait_ticks(15);
     @(negedge test_clk);
     test_rst_n = 0;
-    repeat (4) @(negedge test_clk);
+    repeat (2) @(negedge test_clk);
+    phase_level = test_ph0_out;
+    repeat (4) begin
+      @(negedge test_clk);
+      bench_check(test_ph0_out === phase_level, "test_ph0_out moves in test reset");
+    end
     #0.2;
     test_rst_n = 1;
     @(tick_event);
