@@ -8,18 +8,21 @@ Nilgai-RF Integration Notes
 Nilgai-RF (``nilgai_rf``) is the vector register file of one streaming
 multiprocessor, and every multiprocessor of the chip places one. It is
 delivered as a hardened top level that contains eight placements of the
-hardened slice ``rf_slice``. The chip sees only the top level. Its ports and
-their behaviour are specified in the Nilgai-RF Interface, and its sizes,
-budgets and floorplan in the Nilgai-RF Specification.
+hardened slice ``rf_slice``. The block is built with ten banks per slice
+and holds 320 KB. The chip sees only the top level. Its ports and their
+behaviour are specified in the Nilgai-RF Interface, and its sizes, budgets
+and floorplan in the Nilgai-RF Specification.
 
-The outline and power figures below are estimates from the specification
-until the first floorplan and power run. The hand-off LEF and the sign-off
-reports of a build carry the real figures.
+The top has not yet been placed with the ten-bank slice, so the outline
+below is derived from the placed slice (250.83 x 128.25 um) by the rules of
+the top floorplan. The power figures rest on the planned macro power and
+are estimates. The hand-off LEF and the sign-off reports of a build carry
+the final figures.
 
 2. Outline and pins
 -------------------
 
-The estimated outline is 916 x 322 um. Slices 0 to 3 (lanes 0 to 15) form
+The derived outline is 1,024.97 x 326.16 um. Slices 0 to 3 (lanes 0 to 15) form
 the north row and slices 4 to 7 (lanes 16 to 31) the south row, with the
 spine between them. Each data pin lies on the die edge next to the slice
 that serves its lanes. The pin edges are listed below.
@@ -97,8 +100,9 @@ and keep the shifted data until a reset is clocked in.
 
 Run BIST through the register port by writing 1 to bit 0 of ``BIST_CTRL``,
 then poll ``STATUS`` until bit 2 is 0, and read bit 5 and the
-``BIST_FAIL[s]`` registers. BIST takes about 5,120 ``clk`` cycles
-(4.8 us), and the register file's contents and allocation are lost.
+``BIST_FAIL[s]`` registers. BIST takes about 2,650 ``clk`` cycles
+(2.5 us), and the register file's contents and allocation are lost. The
+request ports are not ready while it runs.
 
 5. Power
 --------
@@ -106,7 +110,7 @@ then poll ``STATUS`` until bit 2 is 0, and read bit 5 and the
 The block has one supply, ``VDD``, and one ground, ``VSS``, with no power
 domains. Both are pins on the M9 mesh that covers the whole block. The
 chip's ``VDD`` and ``VSS`` bumps must alternate on a 50 um pitch over the
-block, which gives about 18 x 6 bump sites on the estimated outline. The
+block, which gives about 20 x 6 bump sites on the derived outline. The
 block's static drop is measured from these bumps, so the drop in the
 package and the bumps belongs to the chip.
 
@@ -122,8 +126,8 @@ all four phases.
 
 The block leaves a 40 x 40 um area free for the multiprocessor's thermal
 diode and process monitor. It is centred on the spine's centre line, 5/8 of
-the die width from the west edge, at (572.5, 161) um from the block's lower
-left corner on the estimated outline. It holds no cells of the block and no
+the die width from the west edge, at (640.61, 163.08) um from the block's
+lower left corner on the derived outline. It holds no cells of the block and no
 block routing on M1 to M7. The block's M8 and M9 power mesh passes over it.
 The diode, the monitor and their wiring are placed by the chip. The block
 leaves no routing path from the keep-out to its edge, so the way these

@@ -13,7 +13,8 @@ cycle, and a dropped request must be presented again by the issue logic.
 The storage organization, the pipeline and the reallocation sequence behind
 these ports are described in the Nilgai-RF Specification.
 
-Every width below is given for ``NUM_BANKS`` (B) = 8 where it depends on B.
+Every width and value below that depends on ``NUM_BANKS`` (B) is given for
+B = 10, the value the design is built with.
 Cycle t of a request is the ``clk`` cycle at whose end its valid and ready
 are both 1 (the take).
 
@@ -46,7 +47,7 @@ Port                        Dir  Width       Clock        Meaning
 ``alloc_req_valid``         in   1           ``clk``      Reallocation request
 ``alloc_req_warp``          in   6           ``clk``      First warp of the group
 ``alloc_req_count``         in   7           ``clk``      Number of warps in the group, 1 to 64
-``alloc_req_segments``      in   6           ``clk``      New segment count of every warp in the group, 0 to 4B
+``alloc_req_segments``      in   6           ``clk``      New segment count of every warp in the group, 0 to 40
 ``alloc_req_ready``         out  1           ``clk``      The reallocation port can take a request
 ``alloc_done``              out  1           ``clk``      One-cycle pulse at the end of every taken request
 ``alloc_error``             out  1           ``clk``      With ``alloc_done``, the request was refused or ended by BIST
@@ -110,8 +111,9 @@ ports 0 to 3 as ports 0 to 3 and write ports 0 and 1 as ports 4 and 5.
 Each taken request is decided in the cycle after its take by the first of
 these rules that applies:
 
-1. The warp is a grower of the active reallocation (section 5). The request
-   is dropped.
+1. The warp is a grower of the active reallocation (section 5), or the
+   request was taken in the take cycle of a reallocation whose group holds
+   the warp. The request is dropped.
 2. The register lies beyond the warp's allocation, that is reg[7:2] is not
    less than the warp's segment count. The request is granted without a
    bank access. A read gets a response with ``rd_rsp_error`` = 1 and zero
@@ -133,11 +135,15 @@ At most one port is marked. When no port is marked and one or more ports are
 dropped by rule 4 in a cycle, the first of them in that cycle's priority
 order is marked from the next cycle on. The marked port wins every conflict
 on the bank of its request, and rules 1 to 3 still apply to it. The mark is
-cleared when that port is granted a bank access.
+cleared in the cycle in which the request of the marked port is granted,
+with or without a bank access, or is dropped by rule 1. It is also cleared
+when the marked port takes no request in two consecutive cycles. A drop by
+rule 3 leaves the mark in place.
 
-A request dropped by rule 4 whose port keeps presenting it is granted at the
-latest on its sixth replay. Replays dropped by rule 1 or rule 3 are not
-counted.
+A request dropped by rule 4 whose port presents it again in the cycle after
+each stall is granted at the latest on its sixth replay. Replays dropped by
+rule 3 are not counted. A drop by rule 1 clears the mark, and the count
+starts again.
 
 3.3 Order of accesses
 ~~~~~~~~~~~~~~~~~~~~~
@@ -184,24 +190,24 @@ allocation is given below. Where the order is free, the table says so.
        every request on that bank decided in those cycles is dropped by rule
        3, the marked port included. A map operation only touches segments
        that no access can reach at that time.
+   * - An access by a warp of the group in the take cycle
+     - Dropped by rule 1, for growers, donors and warps whose count does not
+       change alike, because the growers are decoded only at the end of that
+       cycle. This also holds for a request that is then refused.
    * - An access by a grower of a reallocation
-     - A request taken after the reallocation's take cycle and before its
-       ``alloc_done`` pulse is dropped, whatever register it names. This also
-       holds while a request that is then refused is checked. A request taken
-       in the take cycle or in the ``alloc_done`` cycle is either dropped or
-       served with the allocation of that moment, and the order is free. A
-       request taken later is served with the new allocation.
+     - A request taken after the take cycle and before the ``alloc_done``
+       cycle is dropped, whatever register it names. This also holds while
+       a request that is then refused is checked. A request taken in the
+       ``alloc_done`` cycle or later is served with the new allocation.
    * - An access by a donor of a reallocation
-     - A request to a segment the donor keeps is served normally, except
-       that a request taken in the take cycle itself is dropped, because the
-       group's growers are not yet known in that cycle. A request
-       to a segment it loses is served with the old allocation if it is taken
-       in or before the take cycle, and is beyond the allocation if it is
-       taken after ``alloc_done``. Between the two, either outcome can occur
-       and the order is free.
+     - A request taken after the take cycle to a segment the donor keeps is
+       served normally. A request to a segment it loses is served with the
+       old allocation if it is taken before the take cycle, and is beyond the
+       allocation if it is taken in the ``alloc_done`` cycle or later.
+       Between the two, either outcome can occur and the order is free.
    * - An access by any other warp during a reallocation
-     - Not affected. This covers warps of the group whose count does not
-       change.
+     - Not affected. Warps of the group whose count does not change are
+       affected only in the take cycle.
    * - Register contents after a reallocation
      - Kept segments of every warp keep their data. The data of a grower's
        new segments is undefined until written.
@@ -212,10 +218,13 @@ allocation is given below. Where the order is free, the table says so.
    * - A reallocation request while another is active
      - Not taken, because ``alloc_req_ready`` is 0.
    * - BIST against traffic
-     - From the BIST start, every ready output is 0. Requests taken before
-       it are completed, with their stalls and responses. When BIST ends the
-       allocation is the default, every register's contents are undefined
-       and the ready outputs return to 1.
+     - Every ready output is 0 from the second cycle after the write to
+       ``BIST_CTRL`` is performed, which is before ``csr_ack`` of that write
+       rises. Requests taken before are completed, with their stalls and
+       responses, because the slices start the test only 16 cycles after
+       that write. When BIST ends the allocation is the
+       default, every register's contents are undefined and the ready
+       outputs return to 1.
    * - BIST against a reallocation
      - An active reallocation ends with ``alloc_done`` and ``alloc_error``
        and is counted in ``ALLOC_ERRORS``. ``alloc_req_ready`` is 0 until
@@ -258,7 +267,7 @@ reset, map initialization and BIST. The time from the take to
 
 A request is refused if any of the following holds:
 
-- ``alloc_req_segments`` exceeds 4B,
+- ``alloc_req_segments`` exceeds 4B (40),
 - ``alloc_req_count`` is 0,
 - ``alloc_req_warp + alloc_req_count`` exceeds 64,
 - in some bank b, the new slots that the growers need exceed the free slots
@@ -304,15 +313,15 @@ them.
 ===============  ==================  ======  =============  ========================================================
 Index            Name                Access  Reset value    Content
 ===============  ==================  ======  =============  ========================================================
-0x0000           ``ID``              RO      0x4E52_0008    0x4E52 in [31:16], B in [7:0]
+0x0000           ``ID``              RO      0x4E52_000A    0x4E52 in [31:16], B in [7:0]
 0x0001           ``STATUS``          RO      0x0000_0001    State bits (table below)
 0x0002           ``BIST_CTRL``       WO      0              Writing 1 to bit 0 starts BIST. Reads 0.
 0x0003           ``RANGE_READS``     RW      0              Reads beyond the warp's allocation
 0x0004           ``RANGE_WRITES``    RW      0              Writes beyond the warp's allocation
 0x0005           ``ALLOC_ERRORS``    RW      0              Reallocations refused or ended by BIST
-0x0010 + s       ``BIST_FAIL[s]``    RO      0              ``bist_fail`` of slice s (s = 0 to 7) from the last BIST, in [2B-1:0]
-0x0020 + b       ``FREE_COUNT[b]``   RO      0              Free slots in bank b (b = 0 to B-1), 0 to 64
-0x0040 + w       ``ALLOC[w]``        RO      B              Segment count of warp w (w = 0 to 63), 0 to 4B
+0x0010 + s       ``BIST_FAIL[s]``    RO      0              ``bist_fail`` of slice s (s = 0 to 7) from the last BIST, in [19:0]
+0x0020 + b       ``FREE_COUNT[b]``   RO      0              Free slots in bank b (b = 0 to 9), 0 to 64
+0x0040 + w       ``ALLOC[w]``        RO      10             Segment count of warp w (w = 0 to 63), 0 to 40
 ===============  ==================  ======  =============  ========================================================
 
 Several events in one cycle add their number to a counter. The bits of
@@ -323,9 +332,9 @@ Bit  Name              Set while
 ===  ================  ================================================================
 0    ready             The request ports are open
 1    init busy         Map initialization after a core reset runs
-2    BIST busy         BIST runs, from its start to the end of its map initialization
-3    realloc busy      A reallocation request has been taken and has not ended
-4    BIST done         A BIST has ended since the last core reset
+2    BIST busy         From the write that starts BIST until every slice has lowered ``bist_done``
+3    realloc busy      A reallocation request has been taken and its ``alloc_done`` has not been given
+4    BIST done         The last BIST has ended. Cleared by a core reset and by the next BIST start
 5    BIST failed       Any bit of any ``BIST_FAIL[s]`` is 1
 ===  ================  ================================================================
 
@@ -342,7 +351,7 @@ each reset applied alone is listed below.
 ===============  ==========================================================================
 Reset            Effect when applied alone
 ===============  ==========================================================================
-``rst_n``        From the fourth rising edge of ``clk`` after ``rst_n`` falls, every ready, stall, response, ``alloc_done`` and ``alloc_error`` output and all read data are 0 until the ports open again. Every access in flight is dropped, an active reallocation ends, and the allocation table, free lists, drain counters and registers return to their reset values. After the release the maps are initialized, and the ports open 72 ``clk`` cycles after the internal release, which follows the rising edge of ``rst_n`` by the two synchronizer stages. The register port's ``csr_clk`` side is not affected.
+``rst_n``        From the fourth rising edge of ``clk`` after ``rst_n`` falls, every ready, stall, response, ``alloc_done`` and ``alloc_error`` output and all read data are 0 until the ports open again. Every access in flight is dropped, an active reallocation ends, and the allocation table, free lists, drain tracking and registers return to their reset values. After the release the maps are initialized, and the ports open 72 ``clk`` cycles after the internal release, which follows the rising edge of ``rst_n`` by the two synchronizer stages. The register port's ``csr_clk`` side is not affected.
 ``csr_rst_n``    ``csr_ack`` and ``csr_rdata`` are 0 and the acknowledge synchronizer is cleared. The core side, its registers and all request traffic are not affected.
 ``test_rst_n``   The test clock divider stops, so the shift phases and ``test_ph0_out`` stop. Functional operation is not affected. After the release the divider starts on one ``test_clk`` edge or the next, so the phases must be found from ``test_ph0_out``.
 ===============  ==========================================================================
@@ -401,13 +410,14 @@ because the scan flops have no asynchronous reset and hold shifted data.
 The ports of ``rf_slice`` are listed below, for the slice drawn in the north
 row. The data edge is north and the control edge south. Each per-bank port
 carries one field per bank, the field of bank b at the b-th position (for
-example ``grt_warp[6b+5:6b]``).
+example ``grt_warp[6b+5:6b]``). With B = 10, ``grt_valid`` has 10 bits and
+``bist_fail`` 20.
 
 =====================  ===  =========  =====  =============================================================
 Port                   Dir  Width      Edge   Meaning
 =====================  ===  =========  =====  =============================================================
 ``clk``                in   1          south  Core clock, or the pair's shift phase in ``shift``
-``rst_n``              in   1          south  Synchronous reset, driven from a top register
+``rst_n``              in   1          south  Synchronous reset from a top register, registered once more in the slice
 ``grt_valid``          in   B          south  Grant of bank b, registered in the slice at the end of R2
 ``grt_op``             in   2B         south  0 read, 1 write, 2 map set, 3 map clear
 ``grt_warp``           in   6B         south  Warp
@@ -439,7 +449,13 @@ clear writes it with {0, 0} and, if the old field was valid, raises
 ``map_ret_valid`` of that bank with the old slot on ``map_ret_slot`` for one
 cycle in R5. Both read the entry in R3 and write it back in R4.
 
-After ``rst_n`` is released, and after BIST, the slice writes the default
-map entries (entry w has field 0 = {1, w} and fields 1 to 3 = 0) in exactly
-64 cycles. The top keeps its ports closed for 72 cycles after its own reset
-release, so no grant arrives during that time.
+After the slice's own reset register is released, and at the end of every
+BIST, the slice's BIST engine writes the default map entries (entry w has
+field 0 = {1, w} and fields 1 to 3 = 0) in exactly 64 cycles. The top keeps
+its ports closed for 72 cycles after its own reset release, so no grant
+arrives during that time.
+
+A BIST starts on the rising edge of ``bist_start`` and runs March C- over
+all banks and map macros, then the map initialization. ``bist_done`` then
+rises and stays 1 until ``bist_start`` falls, and ``bist_fail`` holds the
+sticky compare failures while ``bist_done`` is 1.

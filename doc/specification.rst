@@ -6,38 +6,41 @@ Nilgai-RF Specification
 ---------
 
 Nilgai-RF is the vector register file of one streaming multiprocessor. It
-holds 256 KB for up to 64 warps and serves four 1,024-bit reads and two
+holds 320 KB for up to 64 warps and serves four 1,024-bit reads and two
 1,024-bit writes in every cycle of a 943 ps clock (1.06 GHz) in ASAP7.
 Registers are allocated to warps in segments, and a reallocation controller
 moves segments from shrinking warps to growing warps while the block runs.
 
 The block is built in two levels. The partition ``rf_slice`` holds four
-lanes (128 bits of every register), eight banks, eight map macros, the
-crossbar between banks and ports, and a memory BIST engine. It is hardened
-once and placed eight times as ``u_slice0`` to ``u_slice7``. The top level
+lanes (128 bits of every register), ten banks, ten map macros, the crossbar
+between banks and ports, and a memory BIST engine. It is hardened once and
+placed eight times as ``u_slice0`` to ``u_slice7``. The top level
 ``nilgai_rf`` holds the request ports, the bank arbiter, the free-slot lists,
-the drain counters, the reallocation controller, the register port, clock
+the drain tracking, the reallocation controller, the register port, clock
 and reset generation, and the wiring between the slices and the pins.
 
 The sizing parameter ``NUM_BANKS`` (B) is the number of banks in a slice.
-It is 8, and any value from 6 to 10 is legal. Every size in this document is
-given for B = 8. Ports, registers and the rules that apply where requests
-meet are specified in the Nilgai-RF Interface.
+Any value from 6 to 10 is legal, and the design is built with B = 10. The
+first synthesis counted 8,694 cells per slice at B = 8 and 10,053 at B = 10,
+with about 16,000 in the top. Ten banks come nearest the planned 183,000
+cells in all, so B = 10 was chosen, which gives 160 macros and 320 KB. Every
+size in this document is given for B = 10. Ports, registers and the rules
+that apply where requests meet are specified in the Nilgai-RF Interface.
 
 The main figures are listed below.
 
 ==========================  ==================================================
 Item                        Value
 ==========================  ==================================================
-Capacity                    256 KB (8 slices x 8 banks x 256 rows x 128 bits)
+Capacity                    320 KB (8 slices x 10 banks x 256 rows x 128 bits)
 Warps                       64
 Ports                       4 reads and 2 writes of 1,024 bits, 1 reallocation
 Core clock                  943 ps at SS, 0.63 V, 100 C
 Read latency                6 cycles from take to data (limit 8)
-Macros                      64 ``fakeram_256x128`` and 64 ``fakeram7_64x28``
-Planned cells               21,000 per slice, 15,000 in the top, 183,000 in all
-Slice outline               220 x 135 um (estimate, section 9.1)
-Die outline                 916 x 322 um (estimate, section 9.2)
+Macros                      80 ``fakeram_256x128`` and 80 ``fakeram7_64x28``
+Slice cells                 10,384 synthesized, 12,174 placed (runs rf_slice-place-2, -3)
+Slice outline               250.83 x 128.25 um at 52.4% (run rf_slice-place-3)
+Die outline                 1,024.97 x 326.16 um (derived, section 9.2)
 ==========================  ==================================================
 
 2. Storage organization
@@ -66,7 +69,7 @@ Bank                    (s + w) mod B for warp w
 Map field               k = s div B, 0 to 3
 Slot                    slot[5:0] from field k of the map entry of warp w in that bank
 Row address             {slot[5:0], reg[1:0]}, 256 rows per bank
-Largest warp            4B segments (128 registers at B = 8)
+Largest warp            4B segments (160 registers)
 Default allocation      B segments per warp, segment s of warp w at slot w of bank (s + w) mod B
 ======================  ========================================================
 
@@ -86,18 +89,20 @@ prevented.
 ~~~~~~~~~~~~~~~~~~
 
 Warp 5 reads register 22 (binary 0001_0110) after a core reset. The segment
-is s = 5 and the row within the slot is 2. The bank is (5 + 5) mod 8 = 2 and
-the field is 5 div 8 = 0. The default map entry of warp 5 in bank 2 holds
-field 0 = {1, 5}, so the slot is 5 and the row address is 5 x 4 + 2 = 22.
-Every slice reads row 22 of its bank 2, and slice s returns lanes 4s to 4s+3.
+is s = 5 and the row within the slot is 2. The bank is (5 + 5) mod 10 = 0
+and the field is 5 div 10 = 0. The default map entry of warp 5 in bank 0
+holds field 0 = {1, 5}, so the slot is 5 and the row address is
+5 x 4 + 2 = 22. Every slice reads row 22 of its bank 0, and slice s returns
+lanes 4s to 4s+3.
 
 Warps 2 and 3 are then shrunk to 3 segments, which frees slots 2 and 3 in
-bank 6 among others, and warp 5 is grown to 12 segments. Bank 6 is taken to
-give it slot 3. Register 37 (binary 0010_0101) of
-warp 5 lies in segment 9, row 1 within the slot. Its bank is
-(9 + 5) mod 8 = 6 and its field is 9 div 8 = 1. The entry of warp 5 in bank
-6 now holds field 0 = {1, 5} for segment 1 and field 1 = {1, 3} for segment
-9, which is the 28-bit value 0x00021C5. The row address is 3 x 4 + 1 = 13.
+bank 6 among others, and warp 5 is grown to 12 segments. Register 45
+(binary 0010_1101) of warp 5 lies in segment 11, row 1 within the slot. Its
+bank is (11 + 5) mod 10 = 6 and its field is 11 div 10 = 1. The map set
+takes the lowest free slot of bank 6, which is slot 2. The entry of warp 5
+in bank 6 now holds field 0 = {1, 5} for segment 1 and field 1 = {1, 2} for
+segment 11, which is the 28-bit value 0x0002145. The row address is
+2 x 4 + 1 = 9.
 
 3. Pipeline
 -----------
@@ -109,8 +114,8 @@ below.
 =====  ==========  =============================================================
 Stage  Place       Work
 =====  ==========  =============================================================
-R0     top, west   Request registered with its bank one-hot, field, row, range check and group-stall bit, all computed from the pins. Write data into the slice's first data register.
-R1     top, west   Conflicts, map holds, starvation mark and rotating priority. Grant registers loaded, ``*_stall`` driven.
+R0     top, west   Request registered with its bank one-hot, field, row, range check, group-stall bit, bank hold and pairwise bank matches, all computed from the pins. Write data into the slice's first data register.
+R1     top, west   Conflicts, starvation mark and rotating priority. Grant registers loaded, ``*_stall`` driven.
 R2     spine       Grant bundles travel to the grant registers of all eight slices.
 R3     slice       Map macro read at the warp's entry.
 R4     slice       Field select gives the row. Bank read or write. Map write of a map operation.
@@ -127,15 +132,16 @@ R1 holds only the logic that needs all six requests at once. The path from
 the port registers through the arbiter to the ``*_stall`` pins has about
 300 ps of logic once clock to output, OCV and the pin buffer are paid, so
 every result that depends on one request alone (including the modulo and
-the division by B) is computed in R0.
+the division by B) is computed in R0. The banks that map operations hold in
+the next cycle are known in R0 (section 4.2), so the bank hold of each
+request is registered with it.
 
 A write granted in cycle t writes its bank at the end of cycle t+3, but its
 data was registered at the end of R0. Each write port's data therefore
 passes four registers in the slice, the first loaded at the end of R0 and
 all loaded in every cycle without an enable. The bank write multiplexer
 takes the fourth stage of the granted port. This costs 1,024 flops per
-slice. A read granted in cycle t+1 or later sees
-the new data.
+slice. A read granted in cycle t+1 or later sees the new data.
 
 The read data register of each port is loaded in every cycle, with the bank
 word of a read of that port that reached R5, and with zero otherwise. Read
@@ -152,15 +158,16 @@ controller handles one request at a time.
 
 The allocation table holds the segment count (0 to 4B) of every warp, B after
 reset. Each bank has a free list of 64 bits, one per slot, which is empty
-after reset. Drain counters count the accesses of each warp that are between
-R1 and R4.
+after reset. A map set takes the lowest free slot of its bank.
 
 4.1 Check
 ~~~~~~~~~
 
-The request is checked when it is taken, which can take several cycles, and
-nothing changes until the check has passed. The request is refused, and ends
-with ``alloc_done`` and ``alloc_error``, if any of the following holds:
+The request is checked when it is taken, and nothing changes until the
+check has passed. The check reads the table one warp per cycle, so it takes
+about one cycle per warp of the group plus three. The request is refused,
+and ends with ``alloc_done`` and ``alloc_error``, if any of the following
+holds:
 
 - the segment count exceeds 4B,
 - the warp count is 0,
@@ -178,24 +185,34 @@ A request that passed the check runs the steps below.
 
 1. Growers are group-stalled from the take of the request until their table
    entries are raised. Every request of a grower is stalled, including those
-   to segments that it already owns.
-2. The donors' table entries are lowered at once, so later accesses to the
-   segments they lose fail the range check and reach no bank.
-3. The controller waits until the donor accesses granted before the
-   lowering have passed R4. This takes at most four cycles.
+   to segments that it already owns. In the take cycle itself the growers
+   are not yet decoded, so every request of every warp in the group is
+   stalled in that cycle.
+2. Once the check has passed, the donors' table entries are lowered, so
+   later accesses to the segments they lose fail the range check and reach
+   no bank.
+3. The drain tracking notes which of the stages R1 to R3 hold an access at
+   the lowering, of any warp, and the controller waits until these have
+   passed R4. This takes at most four cycles and needs no state per warp.
 4. A map clear is issued for every segment that a donor loses, to bank
    (s + w) mod B and field s div B. Slice 0 returns the old slot on
    ``map_ret_slot``, and the slot is put on the bank's free list. The
    controller waits until every slot has been returned.
-5. A map set is issued for every new segment of a grower, with a slot taken
-   from the bank's free list.
+5. A map set is issued for every new segment of a grower, with the lowest
+   free slot of its bank.
 6. The growers' table entries are raised, the group stall ends and
    ``alloc_done`` is given without ``alloc_error``.
 
-A request with donors only ends after step 4. Map operations are issued at
-most one per cycle. Each is a read-modify-write of one 28-bit entry (read in
-R3, written in R4), so it holds its bank for its own grant cycle and the
-next one.
+A request with donors only ends after step 4. Each map operation is a
+read-modify-write of one 28-bit entry (read in R3, written in R4), so it
+holds its bank for its own grant cycle and the next one.
+
+The controller offers one map operation at a time. The arbiter accepts it
+one cycle before its grant, when its bank differs from that of the operation
+granted in that cycle, and in its grant cycle it wins its bank against every
+request. Map operations are therefore granted at most one per cycle, and the
+banks they hold in the next cycle are known when the requests of that cycle
+are taken.
 
 A core reset ends an active request without ``alloc_done`` and returns the
 allocation state to the default. A BIST start ends it with ``alloc_done``
@@ -205,17 +222,17 @@ any case.
 4.3 Examples
 ~~~~~~~~~~~~
 
-From reset, warps 4 to 11 shrink from 8 to 4 segments. Each releases its
-segments 4 to 7, and over eight consecutive warps these fall four times into
+From reset, warps 4 to 13 shrink from 10 to 6 segments. Each releases its
+segments 6 to 9, and over ten consecutive warps these fall four times into
 every bank, so every bank ends with four free slots. Warps 0 to 3 then grow
-to 16 segments. Each needs its segments 8 to 15, one in every bank, so every
-bank needs four slots and has four free. The request passes, and its 32 map
-sets take at least 32 cycles, during which warps 0 to 3 are stalled.
+to 20 segments. Each needs its segments 10 to 19, one in every bank, so
+every bank needs four slots and has four free. The request passes, and its
+40 map sets take at least 40 cycles, during which warps 0 to 3 are stalled.
 
 From reset, warps 0 to 3 shrink to 6 segments, which frees slots in banks 6,
-7, 0, 1 and 2. A following request to grow warps 4 and 5 to 12 segments
-needs a slot in bank 4 and two in bank 5, which have none. It is refused at
-once and nothing changes.
+7, 8, 9, 0, 1 and 2. A following request to grow warps 4 and 5 to 12
+segments needs a slot in bank 4 and two in bank 5, which have none. It is
+refused at once and nothing changes.
 
 5. Units
 --------
@@ -230,17 +247,17 @@ Level  Unit                 Function
 top    ``bank_arbiter``     One-cycle grant or stall of six requests and the map operations
 top    ``realloc_ctrl``     Reallocation check and sequence, group stall, map operations
 top    ``free_slot_lists``  Free slots of every bank
-top    ``drain_counters``   Accesses of each warp between R1 and R4
+top    ``drain_counters``   Accesses in flight when donor entries are lowered
 top    ``request_ports``    Port registers, ready, allocation table lookup
 top    ``grant_bcast``      Grant pipeline along the spine
 top    ``response_pipe``    Response valid and error alignment
-top    ``csr_port``         Register port, handshake synchronization, registers
+top    ``csr_port``         Register port, handshake synchronization, registers, BIST sequence
 top    ``test_clock_gen``   Division of the test clock into four shift phases, clock multiplexers
 top    ``reset_sync``       One per clock domain
 slice  ``read_xbar``        Banks to the four read ports
 slice  ``write_path``       Four-stage write data pipelines, bank write multiplexers
 slice  ``bank_ctrl``        Grant register, map lookup and update, bank control (one per bank)
-slice  ``mbist``            March test of all banks and map macros
+slice  ``mbist``            March test of all banks and map macros, map initialization
 lib    ``sram_bank``        Wrapper of ``fakeram_256x128``
 lib    ``sram_map``         Wrapper of ``fakeram7_64x28``
 lib    ``clock_gate``       Integrated clock gate cell
@@ -252,6 +269,10 @@ lib    ``sync_cell``        Two-stage synchronizer
 Resets are synchronous everywhere except inside ``reset_sync``, because the
 kit's scan flops have no asynchronous reset. Datapath registers have no
 reset. No latch is used outside the clock gate cell.
+
+The slices are instantiated without a parameter override, because a
+hardened partition is built once from its own defaults. The default of
+``NUM_BANKS`` in ``rf_slice`` must therefore equal that of the top.
 
 6. Clocks, resets and modes
 ---------------------------
@@ -278,10 +299,14 @@ of each reset is listed below.
 ==============  ===============================================================
 Reset           Effect
 ==============  ===============================================================
-``rst_n``       Drops every access in flight, ends any reallocation, returns the allocation table, free lists and drain counters to the default, then initializes the maps. The ports stay closed until the initialization has ended (section 7).
+``rst_n``       Drops every access in flight, ends any reallocation, returns the allocation table, free lists and drain tracking to the default, then initializes the maps. The ports stay closed until the initialization has ended (section 7).
 ``csr_rst_n``   Resets the ``csr_clk`` side of the register port handshake only.
 ``test_rst_n``  Resets the test clock divider only.
 ==============  ===============================================================
+
+The core reset reaches a slice through one register per slice column in the
+top, and the slice registers it once more before it fans out. A slice
+therefore leaves reset two cycles after the top's own registers.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
 ``scan_en`` are 1, slices k and k+4 are clocked by ``shift_phk`` and the
@@ -299,13 +324,13 @@ never writes a bank or a map.
 7. Map initialization
 ---------------------
 
-Map initialization belongs to the slice and has no port. After ``rst_n`` is
-released, and after BIST, each slice writes entry w of all its map macros at
-once, for w = 0 to 63, with field 0 = {1, w} and fields 1 to 3 = 0. This
-writes the default allocation in exactly 64 cycles. The top keeps every port
-not ready for 72 cycles (``INIT_CYCLES``) after its own reset release, which
-covers the slice's reset register and the 64 writes, so no grant is made
-during initialization.
+Map initialization is run by the slice's BIST engine and has no port. After
+the slice leaves reset, and at the end of every BIST, the engine writes entry
+w of all map macros at once, for w = 0 to 63, with field 0 = {1, w} and
+fields 1 to 3 = 0. This writes the default allocation in exactly 64 cycles.
+The top keeps every port not ready for 72 cycles (``INIT_CYCLES``) after its
+own reset release, which covers the two reset registers on the way to the
+slice and the 64 writes, so no grant is made during initialization.
 
 8. Test
 -------
@@ -324,34 +349,43 @@ synchronizer. ``scan_en`` is distributed by a buffer tree.
 
 The phases and their loads are listed below.
 
-===============  ====================  ======  ==================
+===============  ====================  ======  ====================
 Phase            Rising edge in 5 ns   Chains  Clocks
-===============  ====================  ======  ==================
+===============  ====================  ======  ====================
 ``shift_ph0``    0 ns                  24      slices 0 and 4, top
 ``shift_ph1``    1.25 ns               16      slices 1 and 5
 ``shift_ph2``    2.5 ns                16      slices 2 and 6
 ``shift_ph3``    3.75 ns               16      slices 3 and 7
-===============  ====================  ======  ==================
+===============  ====================  ======  ====================
 
-A slice holds 1,536 data flops (1,024 in the write data pipelines and 512
-read data registers) and about 600 control and BIST flops, so its 8 chains
-hold about 270 flops each against the limit of 500. This is a first estimate until the first
-synthesis.
+A slice holds 2,190 flops, stitched into 8 chains of 274 (run
+rf_slice-place-2). The top synthesized to 3,012 flops at B = 8 (run
+nilgai_rf-place-2), about 377 per chain. Both are within the limit of 500.
 
 8.2 BIST
 ~~~~~~~~
 
-Each slice has one BIST engine (``mbist``) that runs March C- over its 8
-banks and 8 map macros in parallel at the core clock, with an all-zero and
-an all-one background. A failing read compare sets a sticky bit for that
-macro. March C- makes 10 operations per word, so the 256-word banks take
-about 5,120 cycles for both backgrounds (4.8 us), and map
-initialization follows. BIST is started and read through the register port.
+Each slice has one BIST engine (``mbist``) that runs March C- over its 10
+banks and 10 map macros in parallel at the core clock. Its six elements are
+up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0) and up (r0),
+with every bit of a word written alike, so each word is read with an
+all-zero and an all-one background. The 256-word banks take 10 x 256 = 2,560
+cycles. The 64-word map macros run the same elements at addresses 0 to 63 in
+the same cycles. A failing read compare sets a sticky bit for that macro.
+Map initialization follows the march in the same engine, and ``bist_done``
+rises when it has ended.
 
-When BIST starts, the ports go not ready, the pipeline empties and an
-active reallocation ends with ``alloc_error``. BIST destroys register
-contents and maps, so when it ends the allocation state returns to the
-default as after a core reset, and the maps are initialized again.
+BIST is started and read through the register port. The top then lowers
+every ready output, waits a fixed 16 cycles for the pipeline and the slot
+returns to empty, and raises ``bist_start`` to all slices. An active
+reallocation ends with ``alloc_error``. The slices' ``bist_done`` and
+``bist_fail`` cross most of the spine, so the top registers them twice
+before use. They are steady while ``bist_done`` is high, so the two stages
+only lengthen BIST by two cycles. When every slice is done, the top keeps
+the results, lowers ``bist_start`` and returns the allocation state to the
+default as after a core reset, because BIST destroys register contents and
+maps. From the register write to the end, BIST takes about 2,650 cycles
+(2.5 us).
 
 9. Floorplan
 ------------
@@ -363,7 +397,7 @@ every slice's control edge faces the spine. The top's logic is placed at the
 west end of the spine, next to the request pins, and the grant trunk runs
 east along the spine with a tap to each slice column.
 
-Inside the slice, the eight banks form one row of four mirrored pairs. The
+Inside the slice, the ten banks form one row of five mirrored pairs. The
 two banks of a pair face a logic channel that holds their write
 multiplexers, their part of the read crossbar and their bank control. The
 banks are flipped about the x axis so that their read data pins lie near the
@@ -376,46 +410,65 @@ BIST engine.
 9.1 Slice outline
 ~~~~~~~~~~~~~~~~~
 
-The slice outline follows from the macro areas and the cell area at 52%
-utilization, counting macros and cells over the core area. The cell area is
-a first estimate until the first synthesis. The areas are listed below.
+The slice outline follows from the macro areas and the synthesized cell
+area at 52% utilization, counting macros and cells over the core area. The
+areas of run rf_slice-place-2 are listed below.
 
 =========================  ======  ====================  ============
 Item                       Count   Each                  Area
 =========================  ======  ====================  ============
-``fakeram_256x128``        8       16.72 x 84.0 um       11,235.8 um2
-``fakeram7_64x28``         8       14.63 x 6.0 um        702.2 um2
-Macros                                                   11,938.1 um2
-Cells (first estimate)     21,000                        3,500 um2
-Total                                                    15,438.1 um2
-Core area at 52%                                         29,688.6 um2
+``fakeram_256x128``        10      16.72 x 84.0 um       14,044.8 um2
+``fakeram7_64x28``         10      14.63 x 6.0 um        877.8 um2
+Macros                                                   14,922.6 um2
+Cells at synthesis         10,384                        1,478.4 um2
+Growth to scan flops                                     159.7 um2
+Total                                                    16,560.7 um2
+Core area at 52%                                         31,847.5 um2
 =========================  ======  ====================  ============
 
-The height is set at 135 um, which is the 84.0 um bank row plus about 51 um
-for the data and control strips. The width is then 29,688.6 / 135 = 219.9 um,
-so the outline is 220 x 135 um (29,700 um2, 52.0%). The eight banks take
-8 x 16.72 = 133.8 um of the width, which leaves four logic channels of about
-21.6 um, one in each bank pair.
+The free area is planned 40% for the channels, 40% for the data strip and
+20% for the control strip. The channel share gives 16.15 um per channel,
+which leaves rows of under 14 um between the two 1.08 um macro halos. Rows
+that short get no tap and are dropped, so the channel is held at 16.66 um.
+The ten banks and five channels then take 250.83 um of width, with site
+rounding. The height is the 84.0 um bank row, a 17.01 um control strip and
+a 27.24 um data strip, 128.25 um in all. The outline of 250.83 x 128.25 um
+(32,168.9 um2) is at 51.5% from the synthesized area and at 52.4% once
+placed with taps and repair buffers (run rf_slice-place-3).
 
 9.2 Die outline
 ~~~~~~~~~~~~~~~
 
-The channels between slices are 12 um, the largest allowed. The spine is
-52 um high, which is the 40 um keep-out plus 6 um of clearance to each slice
-row. The die estimate follows.
+The top has not yet been placed with the ten-bank slice, so the die below
+is derived from the slice outline by the rules of the top floorplan. The
+die of the top placements at B = 8 was 818.42 x 324.00 um (run
+nilgai_rf-place-1).
 
-==============  ==============================  ===========
-Dimension       Derivation                      Value
-==============  ==============================  ===========
-Width           4 x 220 + 3 x 12                916 um
-Height          2 x 135 + 52                    322 um
-Area            916 x 322                       0.295 mm2
-Macro share     8 x 11,938.1 / 294,952          32%
-==============  ==============================  ===========
+Slice columns are placed on a 1.728 um grid, a common multiple of the site
+and of the M3, M5 and M7 pitches, so every copy keeps its pins on track. The
+column pitch p is the slice width plus at least 4 um, rounded up to that
+grid, and the die edge margin e is 3.456 um. The spine holds the 40 um
+keep-out and a band on either side for half the grant trunk. A band carries
+half of the slice's 306 control nets on M4 and M6 at half occupancy (18.23
+tracks per um on average), with half again for repeaters, which gives
+12.59 um. A 2.16 um margin at the north and south edges comes from rounding
+2 um up to rows. The derivation is given below.
 
-The estimate adds no margin at the die edge. The slices' origins are at
-x = 0, 232, 464 and 696 um. The south row spans y = 0 to 135 um, the spine
-y = 135 to 187 um and the north row y = 187 to 322 um.
+==============  ===================================  ===========
+Dimension       Derivation                           Value
+==============  ===================================  ===========
+Column pitch    250.83 + 4, rounded up to 1.728 um   255.744 um
+Channel         255.744 - 250.83                     4.914 um
+Spine           40 + 2 x 12.59, rounded up to rows   65.34 um
+Width           2 x 3.456 + 3 x 255.744 + 250.83     1,024.97 um
+Height          2 x 2.16 + 2 x 128.25 + 65.34        326.16 um
+Area            1,024.97 x 326.16                    0.334 mm2
+Macro share     8 x 14,922.6 / 334,306               35.7%
+==============  ===================================  ===========
+
+The slices' origins are at x = 3.456, 259.200, 514.944 and 770.688 um. The
+south row spans y = 2.16 to 130.41 um, the spine y = 130.41 to 195.75 um and
+the north row y = 195.75 to 324.00 um.
 
 9.3 Keep-out and control pin window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -423,26 +476,33 @@ y = 135 to 187 um and the north row y = 187 to 322 um.
 The 40 x 40 um keep-out of the multiprocessor's thermal diode and process
 monitor is centred on the spine's centre line, 5/8 of the die width from the
 west edge. It carries a placement blockage and routing blockages on M1 to
-M7, and M8 and M9 pass over it. The grant trunk divides around it. With the
-estimate, its centre is at (572.5, 161) um and it spans x = 552.5 to
-592.5 um and y = 141 to 181 um.
+M7, and M8 and M9 pass over it. The grant trunk divides around it. On the
+derived die its centre is at (640.61, 163.08) um and it spans x = 620.61 to
+660.61 um and y = 143.08 to 183.08 um.
 
-Slices 2 and 6 start at x = 464 um, so the keep-out covers their local x
-from 88.5 to 128.5 um. A slice's control pins lie in a window at the west
-end of its control edge that ends 10 um short of the keep-out, which is at
-local x = 78.5 um with the estimate. The taps of slices 2 and 6 then clear
-the keep-out.
+A slice's control pins lie in a window at the west end of its control edge
+that ends 10 um short of the keep-out as seen from slices 2 and 6, which
+start at x = e + 2p. With the die width 2e + 3p + w for slice width w, the
+window limit in slice-local x is
+
+   5/8 (2e + 3p + w) - 20 - 10 - (e + 2p) = 5/8 w - p/8 + e/4 - 30
+   = 5/8 w - p/8 - 29.14 um.
+
+This gives 95.67 um for the ten-bank slice and 70.25 um for the first
+slice of 199.8 um (p = 203.904 um). The window ends at 70 um, which holds
+for both. The last control pin lies at 69.9 um of slice x (run
+rf_slice-place-3), 25.7 um short of the limit at ten banks.
 
 9.4 Pins
 ~~~~~~~~
 
 Requests, responses other than data, the register port and the test ports
-are on the west edge, 241 pins over 322 um (1.3 um apart on average). Lanes
+are on the west edge, 241 pins over 326 um (1.4 um apart on average). Lanes
 0 to 15 of the six data buses and the scan ports of slices 0 to 3 are on the
 north edge, and lanes 16 to 31 with the scan ports of slices 4 to 7 on the
-south edge, 3,136 pins on each edge over 916 um. A slice's data edge carries
-768 data pins over 220 um, 0.29 um apart on average, which is six M5
-tracks of 0.048 um.
+south edge, 3,136 pins on each edge over 1,025 um. A slice's data edge
+carries 768 data pins over 250.83 um, 0.33 um apart on average, which is
+about seven M5 tracks of 0.048 um.
 
 10. Power grid
 --------------
@@ -452,21 +512,21 @@ macros, the channels and both strips, because the data strip draws about
 2 mW (estimate), which straps over the macros alone would carry too far.
 The top routes signals on M1 to M7, and M7 also carries the vias from M8
 down to the slices' M6 straps. M8 and M9 form a mesh over the whole die,
-fed at VDD and VSS bumps that alternate on a 50 um pitch. The estimated die
-holds about 18 x 6 bump sites.
+fed at VDD and VSS bumps that alternate on a 50 um pitch. The derived die
+holds about 20 x 6 bump sites.
 
 The macro power is taken as 2.5 mW for each ``fakeram_256x128`` and 0.3 mW
 for each ``fakeram7_64x28`` accessed in every cycle, scaled by the access
-rate of the workload. These figures are estimates. In the conflict-free
-workload a slice makes six accesses per cycle over eight banks, and every
-access reads the map macro of its bank, so each macro is accessed in 0.75
-of the cycles. The macro power follows.
+rate of the workload. In the conflict-free workload a slice makes six
+accesses per cycle over ten banks, and every access reads the map macro of
+its bank, so each macro is accessed in 0.6 of the cycles. The macro power
+follows. Every figure in the table is an estimate.
 
 =====================  ==========  ====================  =========  =========
-Macro                  Full rate   At 0.75 of cycles     Per slice  Block
+Macro                  Full rate   At 0.6 of cycles      Per slice  Block
 =====================  ==========  ====================  =========  =========
-``fakeram_256x128``    2.5 mW      1.875 mW              15.0 mW    120.0 mW
-``fakeram7_64x28``     0.3 mW      0.225 mW              1.8 mW     14.4 mW
+``fakeram_256x128``    2.5 mW      1.5 mW                15.0 mW    120.0 mW
+``fakeram7_64x28``     0.3 mW      0.18 mW               1.8 mW     14.4 mW
 Total                                                    16.8 mW    134.4 mW
 =====================  ==========  ====================  =========  =========
 
@@ -500,17 +560,21 @@ Register port pins                                 10 ns / 2                    
 =================================================  =================================  ======  ============
 
 The macros' clock to output is 240 ps (derated) and their setup 55 ps. The
-R5 budget takes the read data register's setup as no larger than the
-macro's, which is conservative. The grant broadcast of R2 crosses about
-900 um of spine in one cycle. A register stage halfway along the spine is
-allowed if it does not close, which makes the read latency 7 cycles.
+macros have a typical view only, so these figures are estimates. The R5
+budget takes the read data register's setup as no larger than the macro's,
+which is conservative. The grant broadcast of R2 crosses the spine to the
+farthest slice column in one cycle, about 1,000 um on the derived die. A
+register stage halfway along the spine is allowed if it does not close,
+which makes the read latency 7 cycles. At the second top placement (B = 8,
+slices timed by a placeholder view, so an estimate) the stall outputs had
++72.6 ps and the grant broadcast +49.7 ps (run nilgai_rf-place-2).
 
 Hold is checked at FF with 8 ps of uncertainty. The macros need 55 ps of
 hold on every input at every corner (50 ps in a typical-only view, derated),
-on about 1,400 inputs per slice. The macros are clocked ahead of the
+on about 1,700 inputs per slice. The macros are clocked ahead of the
 registers that launch into them, by useful skew on their clock pins, instead
 of a hold buffer on each input. R4 and R5 have over 300 ps of setup margin
-to pay for it.
+to pay for it (+374.9 ps and +306.1 ps in run rf_slice-place-2).
 
 12. Verification
 ----------------
