@@ -9,9 +9,12 @@ The architecture of Nilgai-RF was reviewed against its requirements before
 design work began. Each finding below is a fault shown by working a concrete
 case through the plan, step by step or by arithmetic. Rows DR-1 to DR-10
 come from the first review and rows DR-11 to DR-13 from a second review of
-the plan. Every fix is part of the Nilgai-RF Specification and the Nilgai-RF
-Interface. The last column names the test, model or run that covers the
-case.
+the plan. Both reviews worked their cases at the plan's eight banks, and
+the Nilgai-RF Specification, section 4.3, repeats the reallocation cases at
+ten. Rows DR-14 to DR-18 are faults found during design, by placement runs,
+by sign-off checks or by reasoning over the RTL. Every fix is part of the
+Nilgai-RF Specification, the Nilgai-RF Interface, the RTL or the flow. The
+last column names the test, model or run that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -127,8 +130,8 @@ case.
        west of the slice's centre and still lies under the keep-out.
      - medium
      - Control pins lie in a window that ends 10 um short of the keep-out as
-       seen from slices 2 and 6 (78.5 um of local x with the current
-       estimate).
+       seen from slices 2 and 6. The window ends at 70 um of slice x
+       (DR-18).
      - Floorplan check of the pin window against the placed keep-out.
    * - DR-11
      - From reset, warps 4 to 11 shrink to 4 segments, which frees four
@@ -168,11 +171,66 @@ case.
        1 waits as long as this traffic lasts.
      - high
      - One conflict-stalled port is marked and wins every conflict on its
-       bank until it is granted a bank access, and then the next stalled
-       port is marked. The bound on waiting is stated in the Nilgai-RF
-       Interface, section 3.2.
+       bank until its request is granted or ends otherwise (DR-15), and then
+       the next stalled port is marked. The bound on waiting is stated in
+       the Nilgai-RF Interface, section 3.2.
      - Bench run ``conflicts`` with the three-port pattern. Pipeline model
        (fairness bound).
+   * - DR-14
+     - The registers of the register port captured the slices' ``bist_done``
+       and ``bist_fail`` in one cycle across about 600 um of spine, after
+       275 ps of clock to output and with a reduction behind the wire. The
+       second top placement failed setup by up to 63 ps on every one of
+       these 129 endpoints (run nilgai_rf-place-2, -273 ps in run
+       nilgai_rf-place-1).
+     - medium
+     - The top registers the slices' BIST outputs twice before use. They
+       are steady while ``bist_done`` is high, so BIST only takes two cycles
+       longer.
+     - Bench run ``bist``. Timing of the next top placement, not yet run.
+   * - DR-15
+     - Found by reasoning over the arbiter. The starvation mark cleared only
+       on a bank access. A marked port whose replay then fell beyond the
+       allocation, was group-stalled or was not presented again kept the
+       mark, and no other port could be marked, so every other port lost
+       the bound on waiting.
+     - high
+     - The mark also clears when the marked request is granted without a
+       bank access or group-stalled, and when the marked port takes no
+       request in two consecutive cycles.
+     - Bench runs ``conflicts`` and ``mixed``, which hold every request to
+       the replay bound in traffic with out-of-range requests and
+       reallocations. No bench case yet lets a marked port stop replaying.
+   * - DR-16
+     - The top instantiated the hardened slice with a parameter override of
+       its bank count. The hardened slice is built once from its own
+       defaults, so with any other count the slice's ports would differ
+       from the RTL that the top was verified with. Sign-off's design check
+       refused the override.
+     - medium
+     - The slices are instantiated without an override, and the slice's
+       default bank count equals the top's.
+     - Sign-off design check of the top (``signoff run --only
+       lock,design,bench``).
+   * - DR-17
+     - At ten banks the derived slice channel fell to 16.15 um. After the
+       two 1.08 um macro halos its rows were under the 14 um row minimum and
+       were dropped, so no cell could sit beside the bank pins, and placed
+       setup failed by 37.8 ps.
+     - medium
+     - The channel is held above the row minimum plus both halos
+       (16.66 um), and setup is repaired after placement.
+     - Run rf_slice-place-2 (WNS +99.5 ps at SS).
+   * - DR-18
+     - The top's first placement found the slice's control pins up to
+       84.8 um of slice x, against 70.25 um as seen from slices 2 and 6. The
+       taps of those slices would have run under the keep-out.
+     - medium
+     - The window ends at 70 um, which holds for the 199.8 um slice
+       (limit 70.25 um) and the ten-bank slice (limit 95.67 um). The limit
+       is derived in the Nilgai-RF Specification, section 9.3.
+     - Run rf_slice-place-3 (last control pin at 69.9 um). Floorplan check
+       of the next top placement, not yet run.
 
 2. Points without a failing case
 --------------------------------
