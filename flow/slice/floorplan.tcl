@@ -208,6 +208,13 @@ foreach bterm [$block getBTerms] {
 set control_pins [lsort -integer -index 2 $control_pins]
 set control_pins [lsort -index 1 $control_pins]
 set control_pins [lsort -integer -index 0 $control_pins]
+# Keep-out west edge less the clearance, in the frame of slice 2
+set column_pitch [expr {ceil(($outline_width + $top_channel_least) / $top_column_grid - 1e-9) * $top_column_grid}]
+set window_limit [expr {5.0 / 8.0 * $outline_width - $column_pitch / 8.0 + $top_edge_margin / 4.0
+                        - $keepout_size / 2.0 - $keepout_clearance}]
+set control_window_end [expr {$window_limit - $edge_margin}]
+puts [format "control pin window: ends at %.3f um, limit %.3f um (column pitch %.3f um)" \
+  $control_window_end $window_limit $column_pitch]
 place_row [lmap entry $control_pins {lindex $entry 3}] 0 $edge_margin $control_window_end
 
 # ------------------------------------------------------------------------------

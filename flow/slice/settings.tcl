@@ -32,10 +32,15 @@ set pin_layer           M3
 set data_ports          {wr_data0 wr_data1 rd_data0 rd_data1 rd_data2 rd_data3}
 set scan_ports          {scan_in scan_out}
 set scan_pin_span       8.0
-# The top's keep-out lies above slices 2 and 6: control pins end 10 um short
-# of it, at 70.25 um of slice x for the 199.8 um slice and 95.8 um for the
-# 250.83 um one, so the window ends at the smaller.
-set control_window_end  70.0
+# The top places slice columns on a 1.728 um grid with at least 4 um between
+# them, 3.456 um in from the die edge, and centres its 40 x 40 um keep-out at
+# 5/8 of the die width. Control pins end 10 um short of the keep-out as seen
+# from slices 2 and 6, the nearest columns.
+set top_column_grid     1.728
+set top_channel_least   4.0
+set top_edge_margin     3.456
+set keepout_size        40.0
+set keepout_clearance   10.0
 set edge_margin         1.0
 
 # ------------------------------------------------------------------------------
