@@ -18,8 +18,7 @@ TOP_BUILD   := $(CHECKS_ROOT)/build/nilgai_rf
 # Layout stages: the latest one that exists
 # ------------------------------------------------------------------------------
 
-STAGES   := 6_final 5_route 4_cts 3_place 2_place
-latest    = $(firstword $(foreach stage,$(STAGES),$(wildcard $(1)/$(stage).def)) $(1)/2_place.def)
+latest    = $(or $(lastword $(sort $(wildcard $(1)/[2-9]_*.def))),$(1)/2_place.def)
 SLICE_DEF ?= $(call latest,$(SLICE_BUILD))
 TOP_DEF   ?= $(call latest,$(TOP_BUILD))
 SLICE_ABSTRACT ?= $(SLICE_BUILD)/rf_slice.lef
@@ -48,5 +47,23 @@ floorplan-check:
 
 floorplan-check-faults:
 	@mkdir -p $(CHECKS_OUT)/faults
-	$(PYTHON) $(CHECKS_DIR)/fault_cases.py run --cases $(CHECKS_CASES) \
+	$(PYTHON) $(CHECKS_DIR)/fault_cases.py run --kind floorplan --cases $(CHECKS_CASES) \
 	  --check $(CHECKS_DIR)/floorplan_check.py --out $(CHECKS_OUT)/faults
+
+# ------------------------------------------------------------------------------
+# Targets that sign-off does not measure
+# ------------------------------------------------------------------------------
+
+.PHONY: targets targets-faults
+targets:
+	@mkdir -p $(CHECKS_OUT)
+	$(PYTHON) $(CHECKS_DIR)/targets.py --slice-def $(SLICE_DEF) --top-def $(TOP_DEF) \
+	  $(addprefix --lef ,$(KIT_LEFS)) --slice-lef $(SLICE_ABSTRACT) \
+	  $(if $(SLICE_BEFORE_HOLD),--slice-before $(SLICE_BEFORE_HOLD)) \
+	  $(if $(TOP_BEFORE_HOLD),--top-before $(TOP_BEFORE_HOLD)) \
+	  --report $(CHECKS_OUT)/targets.txt
+
+targets-faults:
+	@mkdir -p $(CHECKS_OUT)/faults
+	$(PYTHON) $(CHECKS_DIR)/fault_cases.py run --kind targets --cases $(CHECKS_CASES) \
+	  --check $(CHECKS_DIR)/targets.py --out $(CHECKS_OUT)/faults

@@ -44,6 +44,7 @@ def cells_lef():
     lines += cell("DFFHQNx1_CASE", FLOP_W, FLOP_H, [("CLK", "INPUT", "SIGNAL"), ("D", "INPUT", "SIGNAL"),
                                                     ("QN", "OUTPUT", "SIGNAL")] + supply)
     lines += cell("BUFx2_CASE", BUF_W, BUF_H, [("A", "INPUT", "SIGNAL"), ("Y", "OUTPUT", "SIGNAL")] + supply)
+    lines += cell("BUFx2_CASE_SL", BUF_W, BUF_H, [("A", "INPUT", "SIGNAL"), ("Y", "OUTPUT", "SIGNAL")] + supply)
     lines += cell("AO22x2_CASE", BUF_W, BUF_H, [("A1", "INPUT", "SIGNAL"), ("A2", "INPUT", "SIGNAL"),
                                                 ("B1", "INPUT", "SIGNAL"), ("B2", "INPUT", "SIGNAL"),
                                                 ("Y", "OUTPUT", "SIGNAL")] + supply)
@@ -515,6 +516,21 @@ def faults():
     return cases
 
 
+def target_faults():
+    def extra_buffers(prefix, master, count):
+        layout = slice_layout()
+        for index in range(count):
+            name = "%s%d" % (prefix, index)
+            layout.add(name, master, 2.0 + 0.54 * index, 43.0)
+            layout.connect("clk_leaf", name, "A")
+        return layout.text()
+
+    return [("targets_slvt_heavy", "slice.slvt_share", "20 of 53 slice cells SLVT",
+             {"slice.def": extra_buffers("slvt_buf", "BUFx2_CASE_SL", 20)}),
+            ("targets_hold_heavy", "slice.hold_buffer_area", "40 hold buffers, 41% of the cell area",
+             {"slice.def": extra_buffers("hold", "BUFx2_CASE", 40)})]
+
+
 # ------------------------------------------------------------------------------
 # Writing and running
 # ------------------------------------------------------------------------------
@@ -539,8 +555,10 @@ def write(cases_dir):
     files.update(SETTINGS)
     for name, text in files.items():
         (good / name).write_text(stamp(name, text))
-    listing = ["# %s" % GENERATED, "# case | item that must fail | fault"]
-    for name, item, text, changed in faults():
+    listing = ["# %s" % GENERATED, "# check | case | item that must fail | fault"]
+    cases = [("floorplan",) + entry for entry in faults()]
+    cases += [("targets",) + entry for entry in target_faults()]
+    for kind, name, item, text, changed in cases:
         folder = cases_dir / name
         folder.mkdir(exist_ok=True)
         for file_name, content in changed.items():
@@ -548,7 +566,7 @@ def write(cases_dir):
                 (folder / ("%s.absent" % file_name)).write_text("")
             else:
                 (folder / file_name).write_text(stamp(file_name, content))
-        listing.append("%s | %s | %s" % (name, item, text))
+        listing.append("%s | %s | %s | %s" % (kind, name, item, text))
     (cases_dir / "cases.txt").write_text("\n".join(listing) + "\n")
 
 
@@ -561,30 +579,32 @@ def case_file(cases_dir, case, name):
     return str(cases_dir / "good" / name)
 
 
-def run_check(check, cases_dir, case, report):
+def run_check(kind, check, cases_dir, case, report):
     def pick(name):
         return case_file(cases_dir, case, name)
 
     command = [sys.executable, str(check), "--slice-def", pick("slice.def"), "--top-def", pick("top.def"),
                "--lef", pick("cells.lef"), "--lef", pick("macros.lef"), "--slice-lef", pick("rf_slice.lef"),
-               "--slice-settings", pick("settings.tcl"), "--slice-make", pick("rf_slice.mk"),
-               "--top-make", pick("nilgai_rf.mk"), "--top-floorplan", pick("top_floorplan.tcl"),
-               "--slice-pdn", pick("slice_pdn.tcl"), "--top-pdn", pick("top_pdn.tcl"), "--report", str(report)]
+               "--report", str(report)]
+    if kind == "floorplan":
+        command += ["--slice-settings", pick("settings.tcl"), "--slice-make", pick("rf_slice.mk"),
+                    "--top-make", pick("nilgai_rf.mk"), "--top-floorplan", pick("top_floorplan.tcl"),
+                    "--slice-pdn", pick("slice_pdn.tcl"), "--top-pdn", pick("top_pdn.tcl")]
     result = subprocess.run(command, capture_output=True, text=True, timeout=120)
     failed = [line.split()[0] for line in result.stdout.splitlines()
               if len(line.split()) > 1 and line.split()[1] == "FAIL"]
     return result.returncode, failed, result.stdout + result.stderr
 
 
-def run(cases_dir, check, out):
+def run(kind, cases_dir, check, out):
     out.mkdir(parents=True, exist_ok=True)
-    listing = [line.split(" | ") for line in (cases_dir / "cases.txt").read_text().splitlines()
-               if line and not line.startswith("#")]
+    listing = [line.split(" | ")[1:] for line in (cases_dir / "cases.txt").read_text().splitlines()
+               if line and not line.startswith("#") and line.split(" | ")[0] == kind]
     if not listing:
-        print("no fault cases listed in %s" % (cases_dir / "cases.txt"))
+        print("no %s fault cases listed in %s" % (kind, cases_dir / "cases.txt"))
         return 1
     misses = 0
-    code, failed, text = run_check(check, cases_dir, "good", out / "good.txt")
+    code, failed, text = run_check(kind, check, cases_dir, "good", out / "good.txt")
     ok = code == 0 and not failed
     misses += not ok
     print("%-24s %-4s  exit %d, expected PASS%s" % ("good", "PASS" if ok else "FAIL", code,
@@ -592,15 +612,15 @@ def run(cases_dir, check, out):
     if not ok:
         print(text)
     for name, item, fault in listing:
-        code, failed, text = run_check(check, cases_dir, name, out / ("%s.txt" % name))
+        code, failed, text = run_check(kind, check, cases_dir, name, out / ("%s.txt" % name))
         ok = code == 1 and item in failed
         misses += not ok
         print("%-24s %-4s  exit %d, %s %s (%s)" % (name, "PASS" if ok else "FAIL", code, item,
                                                   "failed" if item in failed else "did not fail", fault))
         if not ok:
             print(text)
-    print("FLOORPLAN CHECK FAULTS %s: %d cases, %d not judged as expected"
-          % ("PASS" if not misses else "FAIL", len(listing) + 1, misses))
+    print("%s CHECK FAULTS %s: %d cases, %d not judged as expected"
+          % (kind.upper(), "PASS" if not misses else "FAIL", len(listing) + 1, misses))
     return 1 if misses else 0
 
 
@@ -608,6 +628,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("action", choices=["write", "run"])
     parser.add_argument("--cases", required=True)
+    parser.add_argument("--kind", choices=["floorplan", "targets"], default="floorplan")
     parser.add_argument("--check")
     parser.add_argument("--out")
     args = parser.parse_args()
@@ -617,7 +638,7 @@ def main():
         return 0
     if not args.check or not args.out:
         parser.error("run needs --check and --out")
-    return run(cases_dir, Path(args.check), Path(args.out))
+    return run(args.kind, cases_dir, Path(args.check), Path(args.out))
 
 
 if __name__ == "__main__":
