@@ -67,3 +67,77 @@ targets-faults:
 	@mkdir -p $(CHECKS_OUT)/faults
 	$(PYTHON) $(CHECKS_DIR)/fault_cases.py run --kind targets --cases $(CHECKS_CASES) \
 	  --check $(CHECKS_DIR)/targets.py --out $(CHECKS_OUT)/faults
+
+# ------------------------------------------------------------------------------
+# Flat timing of the top with eight slices
+# ------------------------------------------------------------------------------
+
+FLAT_OUT := $(CHECKS_OUT)/flat
+LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
+# $(call corner_libs,SS or FF)
+corner_libs = $(foreach vt,RVT LVT SLVT, \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz) \
+              $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x28.lib
+SLICE_VIEW ?= $(or $(wildcard $(SLICE_BUILD)/rf_slice_slow.lib),$(TOP_BUILD)/placeholder/rf_slice_slow.lib)
+
+# Extracted parasitics of each level once its flow writes them, else
+# placement estimates made here from the same DEF as the netlist
+SLICE_SPEF ?= $(lastword $(sort $(wildcard $(SLICE_BUILD)/[5-9]_*.spef)))
+TOP_SPEF   ?= $(lastword $(sort $(wildcard $(TOP_BUILD)/[5-9]_*.spef)))
+FLAT_CLOCKS := $(if $(and $(SLICE_SPEF),$(TOP_SPEF)),propagated,ideal)
+
+# The top flow's trunk layers, read from its make file
+TOP_TRUNK_LAYERS ?= $(shell sed -n 's/^TOP_TRUNK_LAYERS *?= *//p' $(CHECKS_ROOT)/flow/nilgai_rf.mk)
+
+FLAT_MODES   := func shift
+FLAT_CORNERS := slow fast
+
+.PHONY: flat-timing flat-export
+flat-export: $(FLAT_OUT)/rf_slice.v $(FLAT_OUT)/nilgai_rf.v
+
+$(FLAT_OUT)/rf_slice.v: $(SLICE_DEF) $(CHECKS_DIR)/level_export.tcl
+	@mkdir -p $(FLAT_OUT)
+	CHECK_LEFS="$(KIT_LEFS)" CHECK_LIBS="$(call corner_libs,SS)" CHECK_DEF=$(SLICE_DEF) \
+	CHECK_NETLIST=$@ CHECK_SPEF=$(if $(SLICE_SPEF),,$(FLAT_OUT)/rf_slice_estimate.spef) CHECK_TRUNK_LAYERS= \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call run_pnr,$(CHECKS_DIR)/level_export.tcl,$(FLAT_OUT)/rf_slice_export.log)
+
+$(FLAT_OUT)/nilgai_rf.v: $(TOP_DEF) $(SLICE_ABSTRACT) $(CHECKS_DIR)/level_export.tcl
+	@mkdir -p $(FLAT_OUT)
+	CHECK_LEFS="$(KIT_LEFS) $(SLICE_ABSTRACT)" CHECK_LIBS="$(call corner_libs,SS) $(SLICE_VIEW)" \
+	CHECK_DEF=$(TOP_DEF) CHECK_NETLIST=$@ CHECK_SPEF=$(if $(TOP_SPEF),,$(FLAT_OUT)/nilgai_rf_estimate.spef) \
+	CHECK_TRUNK_LAYERS=$(TOP_TRUNK_LAYERS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call run_pnr,$(CHECKS_DIR)/level_export.tcl,$(FLAT_OUT)/nilgai_rf_export.log)
+
+# $(call flat_run,corner,SS or FF,mode)
+define flat_run
+$(FLAT_OUT)/$(1)_$(3).txt: $(FLAT_OUT)/rf_slice.v $(FLAT_OUT)/nilgai_rf.v $(CHECKS_DIR)/flat_timing.tcl \
+                           $(CHECKS_ROOT)/constraints/nilgai_rf/$(3).sdc FORCE_FLAT
+	@rm -f $$@
+	-FLAT_CORNER=$(1) FLAT_MODE=$(3) FLAT_SUMMARY=$$@ FLAT_LIBS="$(call corner_libs,$(2))" \
+	FLAT_SLICE_NETLIST=$(FLAT_OUT)/rf_slice.v FLAT_TOP_NETLIST=$(FLAT_OUT)/nilgai_rf.v \
+	FLAT_SDC=$(CHECKS_ROOT)/constraints/nilgai_rf/$(3).sdc FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	FLAT_SLICE_SPEF=$(or $(SLICE_SPEF),$(FLAT_OUT)/rf_slice_estimate.spef) \
+	FLAT_TOP_SPEF=$(or $(TOP_SPEF),$(FLAT_OUT)/nilgai_rf_estimate.spef) \
+	  $$(call run_pnr,$(CHECKS_DIR)/flat_timing.tcl,$(FLAT_OUT)/$(1)_$(3).log)
+	@test -s $$@ || echo "$(1)   $(3)  did not finish, see $(FLAT_OUT)/$(1)_$(3).log" > $$@
+endef
+$(foreach mode,$(FLAT_MODES),$(eval $(call flat_run,slow,SS,$(mode))))
+$(foreach mode,$(FLAT_MODES),$(eval $(call flat_run,fast,FF,$(mode))))
+
+FORCE_FLAT:
+.PHONY: FORCE_FLAT
+
+FLAT_SUMMARIES := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_OUT)/$(corner)_$(mode).txt))
+
+flat-timing: $(FLAT_SUMMARIES)
+	@{ echo "slice $(SLICE_DEF) $(or $(SLICE_SPEF),placement estimate)"; \
+	   echo "top   $(TOP_DEF) $(or $(TOP_SPEF),placement estimate)"; \
+	   head -1 $(firstword $(FLAT_SUMMARIES)); \
+	   for file in $(FLAT_SUMMARIES); do tail -n +2 $$file; done; } | tee $(FLAT_OUT)/summary.txt
+	@if tail -n +4 $(FLAT_OUT)/summary.txt | grep -qv ' PASS$$'; then \
+	   echo "FLAT TIMING FAIL"; exit 1; else echo "FLAT TIMING PASS"; fi
