@@ -23,11 +23,12 @@ EQUIV ?= eqcheck
 RUN_SYNTH = SYNTH_THREADS=$(THREADS) $(SYNTH) $(TOOLS_DIR)/synth.tcl
 
 # ------------------------------------------------------------------------------
-# Layout: $(call run_pnr,script,log)
+# Layout: $(call run_pnr,script,log), $(call run_pnr_threads,script,log,threads)
 # ------------------------------------------------------------------------------
 
-run_pnr = $(PNR) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1) > /dev/null \
-          && $(TOOLS_DIR)/log_check.sh $(2)
+run_pnr = $(call run_pnr_threads,$(1),$(2),$(THREADS))
+run_pnr_threads = $(PNR) -no_init -no_splash -exit -threads $(3) -log $(2) $(1) > /dev/null \
+                  && $(TOOLS_DIR)/log_check.sh $(2)
 
 # ------------------------------------------------------------------------------
 # Simulation: $(call run_sim,file list,top,seed)
