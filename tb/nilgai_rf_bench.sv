@@ -853,10 +853,12 @@ module nilgai_rf_bench
       alloc_now = alloc_queue.pop_front();
       alloc_state = 1;
     end
+    // Idle request fields carry noise, so that a request is seen to be
+    // sampled only at its take.
     alloc_req_valid = alloc_state == 1;
-    alloc_req_warp = alloc_now.first[5:0];
-    alloc_req_count = alloc_now.count[6:0];
-    alloc_req_segments = alloc_now.segments[5:0];
+    alloc_req_warp = alloc_state == 1 ? alloc_now.first[5:0] : 6'(rng_next());
+    alloc_req_count = alloc_state == 1 ? alloc_now.count[6:0] : 7'(rng_next());
+    alloc_req_segments = alloc_state == 1 ? alloc_now.segments[5:0] : 6'(rng_next());
     if (alloc_state == 1 && alloc_ready_now) begin
       for (int w = 0; w < 64; w++) begin
         old_segments[w] = model.segments[w];
@@ -977,6 +979,8 @@ module nilgai_rf_bench
     do begin
       @(negedge csr_clk);
       waited++;
+      if (!write && csr_ack === 1'b1 && csr_rdata !== rdata)
+        bench_error($sformatf("register 0x%04h: csr_rdata moved while csr_ack is 1", address));
     end while (csr_ack !== 1'b0 && waited < limit);
     bench_check(csr_ack === 1'b0, $sformatf("register 0x%04h: csr_ack stuck high", address));
     csr_write = 0;
@@ -1365,6 +1369,17 @@ module nilgai_rf_bench
     csr_check_allocation(0, 15);
     read_warps(0, 11, 4 * num_banks);
     csr_check_counters();
+
+    // One freed slot reused by another warp, then every register of every
+    // warp written and read back, so that two owners of one slot show.
+    alloc_run(25, 1, num_banks - 1);
+    alloc_run(24, 1, num_banks + 1);
+    alloc_run(30, 2, num_banks - 2);
+    alloc_run(29, 1, num_banks + 4);
+    csr_check_allocation(0, 63);
+    fill_warps(0, 63);
+    read_warps(0, 63, 4 * 4 * num_banks);
+    csr_check_counters();
   endtask
 
   // ================================================================
@@ -1391,6 +1406,20 @@ module nilgai_rf_bench
     alloc_run(4, 2, num_banks + 4);
     csr_check_allocation(0, 63);
     read_warps(0, 7, 4 * num_banks + 16);
+
+    // Exact fits and one-slot shortages in the upper fields
+    alloc_run(8, 4, 0);
+    alloc_run(12, 1, 4 * num_banks);
+    alloc_run(13, 1, num_banks + 2);
+    alloc_run(14, 1, num_banks + 1);
+    csr_check_allocation(8, 15);
+    alloc_run(13, 2, num_banks + 1);
+    alloc_run(13, 2, num_banks + 2);
+    alloc_run(12, 2, 2 * num_banks);
+    csr_check_allocation(8, 15);
+    alloc_run(12, 1, 3 * num_banks + 1);
+    alloc_run(12, 3, num_banks);
+    csr_check_allocation(0, 63);
     csr_check_counters();
     csr_write_reg(CSR_ALLOC_ERRORS, 32'h1);
     model.alloc_errors = 0;
