@@ -54,7 +54,9 @@ floorplan-check-faults:
 # Targets that sign-off does not measure
 # ------------------------------------------------------------------------------
 
-.PHONY: targets targets-faults
+.PHONY: targets targets-faults checks-faults
+checks-faults: floorplan-check-faults targets-faults ir-faults
+
 targets:
 	@mkdir -p $(CHECKS_OUT)
 	$(PYTHON) $(CHECKS_DIR)/targets.py --slice-def $(SLICE_DEF) --top-def $(TOP_DEF) \
@@ -141,3 +143,104 @@ flat-timing: $(FLAT_SUMMARIES)
 	   for file in $(FLAT_SUMMARIES); do tail -n +2 $$file; done; } | tee $(FLAT_OUT)/summary.txt
 	@if tail -n +4 $(FLAT_OUT)/summary.txt | grep -qv ' PASS$$'; then \
 	   echo "FLAT TIMING FAIL"; exit 1; else echo "FLAT TIMING PASS"; fi
+
+# ------------------------------------------------------------------------------
+# Static drop in shift and func
+# ------------------------------------------------------------------------------
+
+IR_OUT   := $(CHECKS_OUT)/ir
+IR_VOLTS := $(shell zcat -f $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz | \
+              sed -n 's/.*voltage_map *( *VDD *, *\([0-9.]*\) *).*/\1/p' | head -1)
+TT_LIBS  := $(call corner_libs,TT)
+SLICE_TYP_VIEW ?= $(or $(wildcard $(SLICE_BUILD)/rf_slice_typ.lib),$(SLICE_VIEW))
+
+IR_LAYER_RES := M8 8.4e-3 M9 8.9e-3
+
+# The slice abstract also shows its M1 and M2 rail ends as supply pins,
+# which the top's grid never reaches. The top's run takes a copy with the M6
+# pins alone, where the top feeds the slice and where sign-off feeds a block.
+# The slice is fed along its M6 strap pins at the pitch of the top's M7
+# straps, which cross them with vias
+IR_FEED_PITCH ?= $(shell sed -n 's/.*-layer M7 .*-pitch \([0-9.]*\).*/\1/p' $(CHECKS_ROOT)/flow/top/pdn.tcl)
+
+# Power of one macro accessed every cycle, from the specification
+MACRO_POWER := fakeram_256x128 2.5e-3 fakeram7_64x28 0.3e-3
+
+# Per mode: SDC file name, clock that counts the activity at each level,
+# bank accesses per slice and cycle, and the toggle rate. The peak workload
+# reads four and writes two rows a cycle without conflict, each in one bank
+# and its map. In shift every macro enable is low.
+IR_func_ACCESSES  := 6
+IR_shift_ACCESSES := 0
+IR_func_CLOCKS    := clk clk
+IR_shift_CLOCKS   := clk shift_ph0
+IR_ACTIVITY       ?= 0.5
+IR_VCD            ?=
+IR_VCD_SCOPE      ?=
+IR_POWER_LIST     ?=
+
+.PHONY: ir-shift ir-func ir ir-faults
+ir: ir-shift ir-func
+
+ir-faults:
+	@mkdir -p $(CHECKS_OUT)/faults
+	$(PYTHON) $(CHECKS_DIR)/fault_cases.py run --kind ir --cases $(CHECKS_CASES) \
+	  --check $(CHECKS_DIR)/ir_summary.py --out $(CHECKS_OUT)/faults
+
+# The top is fed at the bump points that the top flow writes for its DEF.
+# IR_TOP_FEED=pattern places the bumps here instead, on the 50 um pitch of
+# the specification over the top's M9 straps, for a DEF that the flow's
+# bump file does not fit.
+IR_BUMPS    ?= $(TOP_BUILD)/bumps.toml
+IR_TOP_FEED ?= bumps
+
+$(IR_OUT)/sources.done: $(SLICE_DEF) $(TOP_DEF) $(CHECKS_DIR)/ir_sources.py FORCE_IR
+	@mkdir -p $(IR_OUT)
+	@test -n "$(IR_VOLTS)" || { echo "no supply voltage in the typical library"; exit 1; }
+	$(foreach net,VDD VSS,$(PYTHON) $(CHECKS_DIR)/ir_sources.py --net $(net) --volts $(IR_VOLTS) \
+	  --def $(SLICE_DEF) --layer M6 --pitch $(IR_FEED_PITCH) --out $(IR_OUT)/rf_slice_$(net).vsrc && ) true
+	$(foreach net,VDD VSS,$(PYTHON) $(CHECKS_DIR)/ir_sources.py --net $(net) --volts $(IR_VOLTS) \
+	  --joined $(TOP_DEF) --abstract $(SLICE_ABSTRACT) --pitch 10.0 --out $(IR_OUT)/joined_$(net).txt && ) true
+	$(PYTHON) $(CHECKS_DIR)/ir_sources.py --net VDD --volts 0 --abstract $(SLICE_ABSTRACT) --layer M6 \
+	  --supply-copy $(IR_OUT)/rf_slice.lef --out /dev/null
+ifeq ($(IR_TOP_FEED),bumps)
+	@test $(IR_BUMPS) -nt $(TOP_DEF) -o $(IR_BUMPS) -nt $(TOP_BUILD)/1_floorplan.def || \
+	  { echo "$(IR_BUMPS) is older than the top's floorplan and $(TOP_DEF)"; exit 1; }
+	$(foreach net,VDD VSS,$(PYTHON) $(CHECKS_DIR)/ir_sources.py --net $(net) --volts $(IR_VOLTS) \
+	  --bumps $(IR_BUMPS) --out $(IR_OUT)/nilgai_rf_$(net).vsrc && ) true
+else
+	$(foreach net,VDD VSS,$(PYTHON) $(CHECKS_DIR)/ir_sources.py --net $(net) --volts $(IR_VOLTS) \
+	  --pattern $(TOP_DEF) --out $(IR_OUT)/nilgai_rf_$(net).vsrc && ) true
+endif
+	@touch $@
+
+# $(call ir_mode,mode)
+define ir_mode
+$(IR_OUT)/rf_slice_$(1).txt: $(IR_OUT)/sources.done $(CHECKS_DIR)/ir_drop.tcl FORCE_IR
+	@rm -f $$@
+	IR_LEVEL=rf_slice IR_LAYER_RES="$(IR_LAYER_RES)" IR_MODE=$(1) IR_VOLTS=$(IR_VOLTS) IR_OUT=$(IR_OUT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	IR_LEFS="$(KIT_LEFS)" IR_LIBS="$(TT_LIBS)" IR_DEF=$(SLICE_DEF) \
+	IR_SDC=$(CHECKS_ROOT)/constraints/rf_slice/$(1).sdc IR_ACTIVITY_CLOCK=$(word 1,$(IR_$(1)_CLOCKS)) \
+	IR_ACTIVITY=$(IR_ACTIVITY) IR_VCD="$(IR_VCD)" IR_VCD_SCOPE="$(IR_VCD_SCOPE)" IR_POWER_LIST="$(IR_POWER_LIST)" \
+	IR_MACRO_POWER="$(MACRO_POWER)" IR_ACCESSES=$(IR_$(1)_ACCESSES) IR_BLOCK_POWER= \
+	IR_VSRC_VDD=$(IR_OUT)/rf_slice_VDD.vsrc IR_VSRC_VSS=$(IR_OUT)/rf_slice_VSS.vsrc \
+	  $$(call run_pnr,$(CHECKS_DIR)/ir_drop.tcl,$(IR_OUT)/rf_slice_$(1).log)
+
+$(IR_OUT)/nilgai_rf_$(1).txt: $(IR_OUT)/rf_slice_$(1).txt
+	@rm -f $$@
+	IR_LEVEL=nilgai_rf IR_LAYER_RES="$(IR_LAYER_RES)" IR_MODE=$(1) IR_VOLTS=$(IR_VOLTS) IR_OUT=$(IR_OUT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	IR_LEFS="$(KIT_LEFS) $(IR_OUT)/rf_slice.lef" IR_LIBS="$(TT_LIBS) $(SLICE_TYP_VIEW)" IR_DEF=$(TOP_DEF) \
+	IR_SDC=$(CHECKS_ROOT)/constraints/nilgai_rf/$(1).sdc IR_ACTIVITY_CLOCK=$(word 2,$(IR_$(1)_CLOCKS)) \
+	IR_ACTIVITY=$(IR_ACTIVITY) IR_VCD= IR_VCD_SCOPE= IR_POWER_LIST= IR_MACRO_POWER= IR_ACCESSES=0 \
+	IR_BLOCK_POWER="rf_slice $$$$(awk '/^cell_power_mw|^fixed_power_mw/ {sum += $$$$2} END {print sum / 1000}' $$<)" \
+	IR_VSRC_VDD=$(IR_OUT)/nilgai_rf_VDD.vsrc IR_VSRC_VSS=$(IR_OUT)/nilgai_rf_VSS.vsrc \
+	  $$(call run_pnr,$(CHECKS_DIR)/ir_drop.tcl,$(IR_OUT)/nilgai_rf_$(1).log)
+
+ir-$(1): $(IR_OUT)/nilgai_rf_$(1).txt
+	$(PYTHON) $(CHECKS_DIR)/ir_summary.py --mode $(1) --slice $(IR_OUT)/rf_slice_$(1).txt \
+	  --top $(IR_OUT)/nilgai_rf_$(1).txt --report $(IR_OUT)/summary_$(1).txt
+endef
+$(foreach mode,func shift,$(eval $(call ir_mode,$(mode))))
+
+FORCE_IR:
+.PHONY: FORCE_IR

@@ -531,6 +531,20 @@ def target_faults():
              {"slice.def": extra_buffers("hold", "BUFx2_CASE", 40)})]
 
 
+def drop_summary(level, top_mv):
+    lines = ["level %s" % level, "mode shift", "volts 0.7000", "cell_power_mw 2.0000", "fixed_power_mw 0.0000",
+             "fixed_instances 0", "VDD_drop_mv %.4f" % top_mv, "VDD_nodes 100", "VSS_drop_mv 1.0000",
+             "VSS_nodes 100", "source activity 0.5 per 5000 ps"]
+    return "\n".join(lines) + "\n"
+
+
+def ir_faults():
+    return [("ir_shift_over", "ir.shift.VDD", "top drops 20 mV, 3.75% at 1.25 times the power",
+             {"nilgai_rf_shift.txt": drop_summary("nilgai_rf", 20.0)}),
+            ("ir_mode_mixed", "ir.shift.run", "the slice summary is of func",
+             {"rf_slice_shift.txt": drop_summary("rf_slice", 1.0).replace("mode shift", "mode func")})]
+
+
 # ------------------------------------------------------------------------------
 # Writing and running
 # ------------------------------------------------------------------------------
@@ -553,11 +567,14 @@ def write(cases_dir):
     files = {"slice.def": slice_layout().text(), "top.def": top_layout().text(), "cells.lef": cells_lef(),
              "macros.lef": macros_lef(), "rf_slice.lef": slice_abstract()}
     files.update(SETTINGS)
+    files["rf_slice_shift.txt"] = drop_summary("rf_slice", 1.0)
+    files["nilgai_rf_shift.txt"] = drop_summary("nilgai_rf", 5.0)
     for name, text in files.items():
         (good / name).write_text(stamp(name, text))
     listing = ["# %s" % GENERATED, "# check | case | item that must fail | fault"]
     cases = [("floorplan",) + entry for entry in faults()]
     cases += [("targets",) + entry for entry in target_faults()]
+    cases += [("ir",) + entry for entry in ir_faults()]
     for kind, name, item, text, changed in cases:
         folder = cases_dir / name
         folder.mkdir(exist_ok=True)
@@ -583,6 +600,13 @@ def run_check(kind, check, cases_dir, case, report):
     def pick(name):
         return case_file(cases_dir, case, name)
 
+    if kind == "ir":
+        command = [sys.executable, str(check), "--mode", "shift", "--slice", pick("rf_slice_shift.txt"),
+                   "--top", pick("nilgai_rf_shift.txt"), "--report", str(report)]
+        result = subprocess.run(command, capture_output=True, text=True, timeout=120)
+        failed = [line.split()[0] for line in result.stdout.splitlines()
+                  if len(line.split()) > 1 and line.split()[1] == "FAIL"]
+        return result.returncode, failed, result.stdout + result.stderr
     command = [sys.executable, str(check), "--slice-def", pick("slice.def"), "--top-def", pick("top.def"),
                "--lef", pick("cells.lef"), "--lef", pick("macros.lef"), "--slice-lef", pick("rf_slice.lef"),
                "--report", str(report)]
@@ -628,7 +652,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("action", choices=["write", "run"])
     parser.add_argument("--cases", required=True)
-    parser.add_argument("--kind", choices=["floorplan", "targets"], default="floorplan")
+    parser.add_argument("--kind", choices=["floorplan", "targets", "ir"], default="floorplan")
     parser.add_argument("--check")
     parser.add_argument("--out")
     args = parser.parse_args()

@@ -57,6 +57,9 @@ class Report:
             self.faults.append(name)
         return ok
 
+    def note(self, name, figure):
+        self.lines.append("%-28s %-4s  %s" % (name, "NOTE", figure))
+
     def text(self, title):
         verdict = "%s FAIL: %s" % (title, " ".join(self.faults)) if self.faults else "%s PASS" % title
         return "\n".join(self.lines + [verdict]) + "\n"
