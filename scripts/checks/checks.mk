@@ -18,7 +18,7 @@ TOP_BUILD   := $(CHECKS_ROOT)/build/nilgai_rf
 # Layout stages: the latest one that exists
 # ------------------------------------------------------------------------------
 
-latest    = $(or $(lastword $(sort $(wildcard $(1)/[2-9]_*.def))),$(1)/2_place.def)
+latest    = $(or $(wildcard $(1)/final.def),$(lastword $(sort $(wildcard $(1)/[2-9]_*.def))),$(1)/2_place.def)
 SLICE_DEF ?= $(call latest,$(SLICE_BUILD))
 TOP_DEF   ?= $(call latest,$(TOP_BUILD))
 SLICE_ABSTRACT ?= $(SLICE_BUILD)/rf_slice.lef
@@ -86,10 +86,18 @@ corner_libs = $(foreach vt,RVT LVT SLVT, \
               $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x28.lib
 SLICE_VIEW ?= $(or $(wildcard $(SLICE_BUILD)/rf_slice_slow.lib),$(TOP_BUILD)/placeholder/rf_slice_slow.lib)
 
-# Extracted parasitics of each level once its flow writes them, else
-# placement estimates made here from the same DEF as the netlist
-SLICE_SPEF ?= $(lastword $(sort $(wildcard $(SLICE_BUILD)/[5-9]_*.spef)))
-TOP_SPEF   ?= $(lastword $(sort $(wildcard $(TOP_BUILD)/[5-9]_*.spef)))
+# Extracted parasitics of each level and corner once its flow writes them
+# beside its final DEF, else placement estimates made here from the same DEF
+# as the netlist
+# $(call extracted,build folder,corner)
+extracted = $(if $(findstring final.def,$(call latest,$(1))), \
+              $(or $(wildcard $(1)/6_final_$(2).spef),$(wildcard $(1)/6_final.spef)))
+SLICE_SPEF_slow ?= $(strip $(call extracted,$(SLICE_BUILD),slow))
+SLICE_SPEF_fast ?= $(strip $(call extracted,$(SLICE_BUILD),fast))
+TOP_SPEF_slow   ?= $(strip $(call extracted,$(TOP_BUILD),slow))
+TOP_SPEF_fast   ?= $(strip $(call extracted,$(TOP_BUILD),fast))
+SLICE_SPEF := $(SLICE_SPEF_slow)
+TOP_SPEF   := $(TOP_SPEF_slow)
 FLAT_CLOCKS := $(if $(and $(SLICE_SPEF),$(TOP_SPEF)),propagated,ideal)
 
 # The top flow's trunk layers, read from its make file
@@ -123,8 +131,8 @@ $(FLAT_OUT)/$(1)_$(3).txt: $(FLAT_OUT)/rf_slice.v $(FLAT_OUT)/nilgai_rf.v $(CHEC
 	-FLAT_CORNER=$(1) FLAT_MODE=$(3) FLAT_SUMMARY=$$@ FLAT_LIBS="$(call corner_libs,$(2))" \
 	FLAT_SLICE_NETLIST=$(FLAT_OUT)/rf_slice.v FLAT_TOP_NETLIST=$(FLAT_OUT)/nilgai_rf.v \
 	FLAT_SDC=$(CHECKS_ROOT)/constraints/nilgai_rf/$(3).sdc FLAT_CLOCKS=$(FLAT_CLOCKS) \
-	FLAT_SLICE_SPEF=$(or $(SLICE_SPEF),$(FLAT_OUT)/rf_slice_estimate.spef) \
-	FLAT_TOP_SPEF=$(or $(TOP_SPEF),$(FLAT_OUT)/nilgai_rf_estimate.spef) \
+	FLAT_SLICE_SPEF=$(or $(SLICE_SPEF_$(1)),$(FLAT_OUT)/rf_slice_estimate.spef) \
+	FLAT_TOP_SPEF=$(or $(TOP_SPEF_$(1)),$(FLAT_OUT)/nilgai_rf_estimate.spef) \
 	  $$(call run_pnr,$(CHECKS_DIR)/flat_timing.tcl,$(FLAT_OUT)/$(1)_$(3).log)
 	@test -s $$@ || echo "$(1)   $(3)  did not finish, see $(FLAT_OUT)/$(1)_$(3).log" > $$@
 endef
@@ -137,8 +145,8 @@ FORCE_FLAT:
 FLAT_SUMMARIES := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_OUT)/$(corner)_$(mode).txt))
 
 flat-timing: $(FLAT_SUMMARIES)
-	@{ echo "slice $(SLICE_DEF) $(or $(SLICE_SPEF),placement estimate)"; \
-	   echo "top   $(TOP_DEF) $(or $(TOP_SPEF),placement estimate)"; \
+	@{ echo "slice $(SLICE_DEF) $(or $(SLICE_SPEF_slow) $(SLICE_SPEF_fast),placement estimate)"; \
+	   echo "top   $(TOP_DEF) $(or $(TOP_SPEF_slow) $(TOP_SPEF_fast),placement estimate)"; \
 	   head -1 $(firstword $(FLAT_SUMMARIES)); \
 	   for file in $(FLAT_SUMMARIES); do tail -n +2 $$file; done; } | tee $(FLAT_OUT)/summary.txt
 	@if tail -n +4 $(FLAT_OUT)/summary.txt | grep -qv ' PASS$$'; then \

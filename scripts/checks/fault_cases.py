@@ -22,7 +22,7 @@ BANK_Y, MAP_Y = 8.0, 3.0
 PAIR_PITCH, PAIR_CHANNEL, FIRST_PAIR = 42.0, 6.0, 4.0
 EDGE, SPINE, ROW_GAP = 3.0, 60.0, 3.0
 WINDOW_END = 30.0
-FILL_W, FILL_H = 2.7, 2.7
+BULK_W, BULK_H = 2.7, 2.7
 FLOP_W, FLOP_H = 1.08, 0.27
 BUF_W, BUF_H = 0.54, 0.27
 
@@ -48,7 +48,8 @@ def cells_lef():
     lines += cell("AO22x2_CASE", BUF_W, BUF_H, [("A1", "INPUT", "SIGNAL"), ("A2", "INPUT", "SIGNAL"),
                                                 ("B1", "INPUT", "SIGNAL"), ("B2", "INPUT", "SIGNAL"),
                                                 ("Y", "OUTPUT", "SIGNAL")] + supply)
-    lines += cell("FILL_CASE", FILL_W, FILL_H, supply)
+    lines += cell("BULK_CASE", BULK_W, BULK_H, supply)
+    lines += cell("HB4_CASE", BULK_W, BULK_H, [("A", "INPUT", "SIGNAL"), ("Y", "OUTPUT", "SIGNAL")] + supply)
     return "\n".join(lines) + "END LIBRARY\n"
 
 
@@ -214,13 +215,13 @@ def slice_layout(chain_lengths=None, fill_extra=0):
         layout.connect(previous, buffer, "A")
         layout.connect("scan_out[%d]" % chain, buffer, "Y")
 
-    # Fill to the 52% target
+    # Logic area to the 52% target
     core = SLICE_W * SLICE_H
     used = sum({"fakeram_256x128": BANK_W * BANK_H, "fakeram7_64x28": MAP_W * MAP_H, "SDFHx1_CASE": FLOP_W * FLOP_H,
                 "BUFx2_CASE": BUF_W * BUF_H}[entry[1]] for entry in layout.components)
-    fills = int(round((0.52 * core - used) / (FILL_W * FILL_H))) + fill_extra
-    for index in range(fills):
-        layout.add("fill_%d" % index, "FILL_CASE", 60.0 + 2.7 * (index % 20), 8.0 + 2.7 * (index // 20))
+    bulk = int(round((0.52 * core - used) / (BULK_W * BULK_H))) + fill_extra
+    for index in range(bulk):
+        layout.add("bulk_%d" % index, "BULK_CASE", 60.0 + 2.7 * (index % 20), 8.0 + 2.7 * (index // 20))
 
     layout.special += [("VDD", "M6", 0.288, (0.0, 49.0), (SLICE_W, 49.0)),
                        ("VSS", "M6", 0.288, (0.0, 48.0), (SLICE_W, 48.0)),
@@ -431,7 +432,7 @@ def faults():
     def nothing(layout):
         pass
 
-    case("slice_overfull", "slice.utilization", "utilization 55% from extra fill",
+    case("slice_overfull", "slice.utilization", "utilization 55% from extra logic",
          **{"slice.def": edited_slice(nothing, fill_extra=27)})
     case("bank_unflipped", "slice.bank_flip", "bank 0 unturned, read data pins face the control strip",
          **{"slice.def": edited_slice(set_component("g_bank[0].u_bank.u_macro", orient="FN"))})
@@ -527,8 +528,8 @@ def target_faults():
 
     return [("targets_slvt_heavy", "slice.slvt_share", "20 of 53 slice cells SLVT",
              {"slice.def": extra_buffers("slvt_buf", "BUFx2_CASE_SL", 20)}),
-            ("targets_hold_heavy", "slice.hold_buffer_area", "40 hold buffers, 41% of the cell area",
-             {"slice.def": extra_buffers("hold", "BUFx2_CASE", 40)})]
+            ("targets_hold_heavy", "slice.hold_buffer_area", "12 hold delay cells, about half the cell area",
+             {"slice.def": extra_buffers("hold", "HB4_CASE", 12)})]
 
 
 def drop_summary(level, top_mv):

@@ -41,6 +41,7 @@ DATA_PORTS = re.compile(r"^(wr_data|rd_data)\d\[\d+\]$")
 SCAN_PORTS = re.compile(r"^scan_(in|out)\[\d+\]$")
 TOP_DATA = re.compile(r"^(rd_rsp_data|wr_req_data)\d\[(\d+)\]$")
 TOP_SCAN = re.compile(r"^scan_(in|out)\[(\d+)\]$")
+FILL = re.compile(r"^(FILLER|FILL|DECAP)")
 SYNC_FIRST = re.compile(r"stage_q\[0\]")
 # Half a site plus rounding, for positions derived from the die
 GRID = 0.03
@@ -111,7 +112,8 @@ def check_slice(report, design, macros, settings, scan_limit):
     report.item("slice.placed", not unplaced, "%d instances, %d unplaced" % (len(design.components), len(unplaced)))
 
     # Utilization: cells, taps and macros over the core, as sign-off counts it
-    total = area_of(design, macros, design.components)
+    total = area_of(design, macros, [name for name, component in design.components.items()
+                                     if not FILL.match(component.master)])
     utilization = 100.0 * total / core_area
     report.item("slice.utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                 "%.2f%% (target %.0f%% +- %.1f points), core %.1f um2"
@@ -546,7 +548,7 @@ def main():
     try:
         macros = read_lef(args.lef)
         settings = tcl_settings(args.slice_settings)
-        slice_design = read_def(args.slice_def, connections=True, wires=True)
+        slice_design = read_def(args.slice_def, connections=True, wires="layers")
         check_slice(report, slice_design, macros, settings, CHAIN_LIMIT)
         top_macros = read_lef([args.slice_lef], dict(macros))
         top_design = read_def(args.top_def, connections=True, wires=True)

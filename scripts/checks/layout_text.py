@@ -277,12 +277,17 @@ def read_def(path, connections=False, wires=False):
                                      re.findall(r"\( (\S+) (\S+) \)", head)]
             if "ROUTED" in statement:
                 design.routed = True
-                if wires:
+                if wires == "layers":
+                    design.net_layers[name] = set(LAYER_RUN.findall(statement))
+                elif wires:
                     design.net_wires[name] = route_wires(statement, units)
                     design.net_layers[name] = {layer for layer, _ in design.net_wires[name]}
     elif re.search(r"^NETS \d+ ;.*?\+ ROUTED ", text, re.S | re.M):
         design.routed = True
     return design
+
+
+LAYER_RUN = re.compile(r"(?:ROUTED|NEW) (\S+)")
 
 
 def route_wires(statement, units):

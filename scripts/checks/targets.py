@@ -98,9 +98,9 @@ def main():
     report = Report()
     try:
         macros = read_lef(args.lef)
-        slice_design = read_def(args.slice_def, wires=True)
+        slice_design = read_def(args.slice_def, wires="layers")
         top_macros = read_lef([args.slice_lef], dict(macros))
-        top_design = read_def(args.top_def, wires=True)
+        top_design = read_def(args.top_def, wires="layers")
         slice_before = read_def(args.slice_before) if args.slice_before else None
         top_before = read_def(args.top_before) if args.top_before else None
         copies = sum(1 for component in top_design.components.values() if component.master == "rf_slice")
@@ -122,7 +122,8 @@ def main():
         # Slice utilization
         die = slice_design.die
         core = (die[2] - die[0]) * (die[3] - die[1])
-        used = sum(macros[component.master].area() for component in slice_design.components.values())
+        used = sum(macros[component.master].area() for component in slice_design.components.values()
+                   if not PHYSICAL.match(component.master) or component.master.startswith("TAPCELL"))
         utilization = 100.0 * used / core
         report.item("slice.utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                     "%.2f%% of %.1f um2 (target %.0f%% within %.1f points)"
