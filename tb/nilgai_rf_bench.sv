@@ -1837,8 +1837,47 @@ module nilgai_rf_bench
     void'($value$plusargs("period_ns=%f", period_ns));
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
 
+    // Every bench variable is set here, because netlist runs start them
+    // from random values.
     errors = 0;
     tick = 0;
+    reads_granted = 0;
+    writes_granted = 0;
+    stalls_seen = 0;
+    max_replays = 0;
+    checked_reads = 0;
+    csr_accesses = 0;
+    csr_ack_tick = 0;
+    csr_armed = 0;
+    csr_reset_edges = 0;
+    phase_run = 0;
+    phase_edges = 0;
+    phase_last = 0;
+    alloc_take_tick = 0;
+    alloc_last_error = 0;
+    alloc_timeout = 0;
+    alloc_completed = 0;
+    bg_ports = '0;
+    bg_banks = '0;
+    bg_warp_low = 0;
+    bg_warp_high = 0;
+    reset_ticks = 0;
+    ready_now = '0;
+    stall_now = '0;
+    alloc_ready_now = 0;
+    for (int r = 0; r < RINGS; r++) begin
+      ring_head[r] = 0;
+      ring_count[r] = 0;
+    end
+    for (int b = 0; b < MAX_BANKS; b++) begin
+      pool_count[b] = 0;
+      hold_budget[b] = 0;
+    end
+    for (int w = 0; w < 64; w++) begin
+      grower_mask[w] = 0;
+      donor_mask[w] = 0;
+      old_segments[w] = 0;
+    end
     armed = 0;
     in_reset = 0;
     release_tick = -1;
