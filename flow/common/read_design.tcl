@@ -54,3 +54,28 @@ proc set_layers {} {
 proc read_constraints {} {
   read_sdc $::env(FLOW_SDC)
 }
+
+# ------------------------------------------------------------------------------
+# Timing views by corner
+# ------------------------------------------------------------------------------
+
+# The macros have one typical view, read at every corner; their derates in the
+# constraints stand for the corner spread.
+proc read_corner_views {corners} {
+  global lib_dir
+  set process {slow SS typ TT fast FF}
+  define_corners {*}$corners
+  foreach corner $corners {
+    set tag [dict get $process $corner]
+    foreach flavor $::env(FLOW_VT) {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavor}_${tag}_nldm_220123.lib
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${tag}_nldm_220122.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_${tag}_nldm_211120.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${flavor}_${tag}_nldm_211120.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${flavor}_${tag}_nldm_211120.lib.gz
+    }
+    foreach macro $::env(FLOW_MACROS) {
+      read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+  }
+}

@@ -35,7 +35,7 @@ def plan(figures, settings):
     # Channels, then strips
     channel = settings["share_channels"] * free / (pairs * bank["height"])
     channel = max(snap_up(channel, site), settings["min_channel"])
-    width = snap_up(banks * bank["width"] + pairs * channel + banks * site, site)
+    width = snap_up(banks * bank["width"] + pairs * channel + banks * site + (pairs - 1) * settings["pair_gap"], site)
     data_strip = settings["share_data_strip"] * free / width
     map_area = mapm["count"] * mapm["width"] * mapm["height"]
     control_strip = (settings["share_control_strip"] * free + map_area) / width
@@ -57,8 +57,8 @@ def plan(figures, settings):
         east = snap_up(west + bank["width"] + channel, site)
         places.append({"bank": 2 * pair, "bank_x": west, "map_x": snap_down(west + bank["width"] - mapm["width"], site), "orient": "R180"})
         places.append({"bank": 2 * pair + 1, "bank_x": east, "map_x": east, "orient": "MX"})
-        x = snap_up(east + bank["width"], site)
-    width = x
+        x = snap_up(east + bank["width"] + settings["pair_gap"], site)
+    width = snap_up(east + bank["width"], site)
 
     utilization = (cells + macros) / (width * height)
     return {
@@ -112,6 +112,7 @@ def main():
     parser.add_argument("--min-channel", type=float, default=8.0)
     parser.add_argument("--min-data-strip", type=float, default=5.4)
     parser.add_argument("--min-rows-below-map", type=float, default=2.7)
+    parser.add_argument("--pair-gap", type=float, default=0.0)
     args = parser.parse_args()
 
     settings = {key: value for key, value in vars(args).items() if key not in ("figures", "tcl", "derivation")}

@@ -24,6 +24,11 @@ set tap_master          TAPCELL_ASAP7_75t_R
 set macro_halo_x        1.08
 set macro_halo_y        0.54
 
+# Neighbouring pairs stand apart by two sites. Abutted, the supply pins on M4
+# at one bank's edge lie 20 nm from the next bank's M4 obstruction, under the
+# 72 nm that wide metal needs.
+set macro_pair_gap      0.108
+
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
