@@ -145,8 +145,8 @@ FORCE_FLAT:
 FLAT_SUMMARIES := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_OUT)/$(corner)_$(mode).txt))
 
 flat-timing: $(FLAT_SUMMARIES)
-	@{ echo "slice $(SLICE_DEF) $(or $(SLICE_SPEF_slow) $(SLICE_SPEF_fast),placement estimate)"; \
-	   echo "top   $(TOP_DEF) $(or $(TOP_SPEF_slow) $(TOP_SPEF_fast),placement estimate)"; \
+	@{ echo "slice $(SLICE_DEF) $(if $(strip $(SLICE_SPEF_slow) $(SLICE_SPEF_fast)),$(SLICE_SPEF_slow) $(SLICE_SPEF_fast),placement estimate)"; \
+	   echo "top   $(TOP_DEF) $(if $(strip $(TOP_SPEF_slow) $(TOP_SPEF_fast)),$(TOP_SPEF_slow) $(TOP_SPEF_fast),placement estimate)"; \
 	   head -1 $(firstword $(FLAT_SUMMARIES)); \
 	   for file in $(FLAT_SUMMARIES); do tail -n +2 $$file; done; } | tee $(FLAT_OUT)/summary.txt
 	@if tail -n +4 $(FLAT_OUT)/summary.txt | grep -qv ' PASS$$'; then \
