@@ -18,7 +18,9 @@ TOP_BUILD   := $(CHECKS_ROOT)/build/nilgai_rf
 # Layout stages: the latest one that exists
 # ------------------------------------------------------------------------------
 
-latest    = $(or $(wildcard $(1)/final.def),$(lastword $(sort $(wildcard $(1)/[2-9]_*.def))),$(1)/2_place.def)
+# The newest of the final and stage DEFs, so that a rerun placement wins over
+# an older final database
+latest    = $(or $(firstword $(shell ls -t $(wildcard $(1)/final.def $(1)/[2-9]_*.def) /dev/null 2>/dev/null | grep -v /dev/null)),$(1)/2_place.def)
 SLICE_DEF ?= $(call latest,$(SLICE_BUILD))
 TOP_DEF   ?= $(call latest,$(TOP_BUILD))
 SLICE_ABSTRACT ?= $(SLICE_BUILD)/rf_slice.lef

@@ -555,9 +555,21 @@ FILES = ("slice.def", "top.def", "cells.lef", "macros.lef", "rf_slice.lef", "set
          "nilgai_rf.mk", "top_floorplan.tcl", "slice_pdn.tcl", "top_pdn.tcl")
 
 
+TITLES = {
+    "slice.def": "Slice layout of the check cases",
+    "top.def": "Top layout of the check cases",
+    "cells.lef": "Standard cells of the check cases",
+    "macros.lef": "Bank and map macros of the check cases",
+    "rf_slice.lef": "Slice abstract of the check cases",
+    "rf_slice_shift.txt": "Slice drop summary of the check cases",
+    "nilgai_rf_shift.txt": "Top drop summary of the check cases",
+}
+
+
 def stamp(name, text):
-    if name.endswith((".def", ".lef")):
-        return "# %s\n%s" % (GENERATED, text)
+    if name.endswith((".def", ".lef", ".txt")):
+        rule = "# " + "-" * 78
+        return "%s\n# %-18s %s\n%s\n# %s\n%s" % (rule, name, TITLES[name], rule, GENERATED, text)
     lines = text.split("\n")
     return "\n".join(lines[:3] + ["# %s" % GENERATED] + lines[3:])
 
