@@ -111,7 +111,7 @@ scan-slice: $(NETSIM_OUT)/slice/summary.json
 	  +mode=scan +shift_cycles=$(SHIFT_CYCLES) +scan_log=shift.txt $(SCAN_PLUSARGS)); \
 	echo "simulation took $$(( $$(date +%s) - start )) s"
 	@$(PYTHON) $(NETSIM_DIR)/scan_check.py $(NETSIM_OUT)/scan-slice/shift.txt --name scan-slice \
-	  --chains $(SLICE_CHAIN_LIST):0 --bench-log $(NETSIM_OUT)/scan-slice/sim.log
+	  --chains $(SLICE_CHAIN_LIST):0:rf_slice --summary $< --bench-log $(NETSIM_OUT)/scan-slice/sim.log
 
 scan-top: $(NETSIM_OUT)/top/summary.json
 	@mkdir -p $(NETSIM_OUT)/scan-top
@@ -122,8 +122,9 @@ scan-top: $(NETSIM_OUT)/top/summary.json
 	  +mode=scan +shift_cycles=$(SHIFT_CYCLES) +scan_log=shift.txt $(SCAN_PLUSARGS)); \
 	echo "simulation took $$(( $$(date +%s) - start )) s"
 	@$(PYTHON) $(NETSIM_DIR)/scan_check.py $(NETSIM_OUT)/scan-top/shift.txt --name scan-top \
-	  $(foreach offset,$(SLICE_OFFSETS),--chains $(SLICE_CHAIN_LIST):$(offset)) \
-	  --chains $(TOP_CHAIN_LIST):$(TOP_OFFSET) --phases --bench-log $(NETSIM_OUT)/scan-top/sim.log
+	  $(foreach offset,$(SLICE_OFFSETS),--chains $(SLICE_CHAIN_LIST):$(offset):rf_slice) \
+	  --chains $(TOP_CHAIN_LIST):$(TOP_OFFSET):nilgai_rf --summary $< --phases \
+	  --bench-log $(NETSIM_OUT)/scan-top/sim.log
 
 # ------------------------------------------------------------------------------
 # Unknowns after reset, RTL and netlists

@@ -259,6 +259,9 @@ def main():
         "flavour_renamed": sum(masters[m] for m in renamed),
         "submodules": {name: sum(1 for cells in modules.values() for m, _ in cells if m == name)
                        for name in modules if name != args.top},
+        "scan_flops": {name: sum(1 for m, _ in cells if m.startswith("SDFH")) for name, cells in modules.items()},
+        "other_flops": {name: sorted(f"{i} ({m})" for m, i in cells if re.match(r"(DFF|SDFL|DHL|DLL)", m))
+                        for name, cells in modules.items()},
     }
     pathlib.Path(args.summary).write_text(json.dumps(summary, indent=1) + "\n")
     print(f"netlist {args.top}: {summary['instances']} instances, {summary['kit_masters']} cell types, "

@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 
 import argparse
+import json
 import re
 import sys
 
@@ -93,7 +94,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("log")
     parser.add_argument("--chains", action="append", required=True,
-                        help="FILE:OFFSET, a chain list whose chain c leaves at port OFFSET+c")
+                        help="FILE:OFFSET:MODULE, a chain list of MODULE whose chain c leaves at port OFFSET+c")
+    parser.add_argument("--summary", required=True, help="netlist summary with the scan flops of each module")
     parser.add_argument("--name", required=True)
     parser.add_argument("--bench-log", help="the simulation log, whose verdict and figures are added")
     parser.add_argument("--phases", action="store_true",
@@ -103,13 +105,17 @@ def main():
     verdict = "FAIL"
     faults = []
     expected = {}
+    listed = {}
     try:
         for spec in args.chains:
-            path, _, offset = spec.rpartition(":")
-            for port, flops in read_chain_list(path).items():
+            path, offset, module = spec.rsplit(":", 2)
+            chains = read_chain_list(path)
+            listed[module] = sum(chains.values())
+            for port, flops in chains.items():
                 if int(offset) + port in expected:
                     faults.append(f"port {int(offset) + port} is listed twice")
                 expected[int(offset) + port] = flops
+        summary = json.load(open(args.summary))
         ports, inputs, outputs = read_log(args.log)
     except (OSError, SystemExit, ValueError) as error:
         print(f"ERROR {error}")
@@ -121,6 +127,16 @@ def main():
             pass
         print(f"{args.name}: FAIL ({reason})")
         return 1
+
+    # Every scan flop of a module lies on one of its listed chains
+    for module, flops in listed.items():
+        found = summary["scan_flops"].get(module)
+        if found != flops:
+            faults.append(f"{module}: {flops} flops on the listed chains, {found} scan flops in the netlist")
+        others = summary["other_flops"].get(module, [])
+        if others:
+            print(f"{module}: {len(others)} flops outside the chains: {', '.join(others[:8])}"
+                  + (" ..." if len(others) > 8 else ""))
 
     for port in range(ports):
         if port not in expected:
