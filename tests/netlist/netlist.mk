@@ -18,15 +18,27 @@ PACKAGE     := $(NETSIM_ROOT)/rtl/nilgai_rf_pkg.sv
 MONITOR     := $(NETSIM_DIR)/netsim_monitor.sv
 
 # ------------------------------------------------------------------------------
-# Netlists: the placed ones until the flow writes its final netlists
+# Netlists: the final ones once the flow has written them, else the placed
+# ones (the top's written from its database)
 # ------------------------------------------------------------------------------
 
-SLICE_NETLIST    ?= $(NETSIM_ROOT)/build/rf_slice/2_place.v
-SLICE_CHAIN_LIST ?= $(NETSIM_ROOT)/build/rf_slice/scan_chains.txt
-TOP_DB           ?= $(NETSIM_ROOT)/build/nilgai_rf/2_place.odb
-TOP_NETLIST      ?= $(or $(wildcard $(NETSIM_ROOT)/build/nilgai_rf/2_place.v),$(NETSIM_OUT)/top/2_place.v)
-TOP_CHAIN_LIST   ?= $(NETSIM_ROOT)/build/nilgai_rf/scan_chains.txt
+SLICE_BUILD := $(NETSIM_ROOT)/build/rf_slice
+TOP_BUILD   := $(NETSIM_ROOT)/build/nilgai_rf
+
+SLICE_NETLIST    ?= $(firstword $(wildcard $(SLICE_BUILD)/final.v) $(SLICE_BUILD)/2_place.v)
+SLICE_CHAIN_LIST ?= $(SLICE_BUILD)/scan_chains.txt
+TOP_DB           ?= $(TOP_BUILD)/2_place.odb
+TOP_NETLIST      ?= $(firstword $(wildcard $(TOP_BUILD)/nilgai_rf.v $(TOP_BUILD)/2_place.v) $(NETSIM_OUT)/top/2_place.v)
+TOP_CHAIN_LIST   ?= $(TOP_BUILD)/scan_chains.txt
 SHIFT_CYCLES     ?= 700
+
+# Runs change folder, so paths given on the command line are made absolute
+override NETSIM_OUT       := $(abspath $(NETSIM_OUT))
+override SLICE_NETLIST    := $(abspath $(SLICE_NETLIST))
+override SLICE_CHAIN_LIST := $(abspath $(SLICE_CHAIN_LIST))
+override TOP_DB           := $(abspath $(TOP_DB))
+override TOP_NETLIST      := $(abspath $(TOP_NETLIST))
+override TOP_CHAIN_LIST   := $(abspath $(TOP_CHAIN_LIST))
 
 # Fault of the second BIST run: slice 3, bank 4, read bit 17 stuck at 0
 FAULT_SLICE ?= 3

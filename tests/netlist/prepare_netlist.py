@@ -251,8 +251,12 @@ def main():
         for path in args.out:
             stream.write(f"{pathlib.Path(path).resolve()}\n")
 
+    def flat(name):
+        return sum(flat(m) if m in modules else 1 for m, _ in modules[name])
+
     summary = {
         "top": args.top,
+        "flat_instances": flat(args.top),
         "banks": next(iter(banks.values()), 0),
         "instances": sum(masters.values()),
         "kit_masters": len([m for m in masters if KIT_CELL.match(m)]),
@@ -264,7 +268,7 @@ def main():
                         for name, cells in modules.items()},
     }
     pathlib.Path(args.summary).write_text(json.dumps(summary, indent=1) + "\n")
-    print(f"netlist {args.top}: {summary['instances']} instances, {summary['kit_masters']} cell types, "
+    print(f"netlist {args.top}: {summary['flat_instances']} instances when flat, {summary['kit_masters']} cell types, "
           f"{summary['flavour_renamed']} on regular-threshold models, {summary['banks']} banks")
 
 
