@@ -214,7 +214,7 @@ expect_fail = mkdir -p $(BAD_OUT)/$(1); \
     echo "$(1): failed without a verdict line"; status=1; \
   fi
 
-BAD_RUNS := 7
+BAD_RUNS := 8
 
 .PHONY: netsim-bad-inputs
 netsim-bad-inputs: $(BAD_OUT)/scan_chains_short.txt $(BAD_OUT)/top_slice1_on_phase0.v
@@ -224,6 +224,8 @@ netsim-bad-inputs: $(BAD_OUT)/scan_chains_short.txt $(BAD_OUT)/top_slice1_on_pha
 	$(call expect_fail,missing-model,scan-slice SLICE_NETLIST=$(BAD_CASES)/missing_model.v); \
 	$(call expect_fail,slice-widths,scan-top TOP_NETLIST=$(BAD_CASES)/top_8_banks.v); \
 	$(call expect_fail,slice-phase,scan-top TOP_NETLIST=$(BAD_OUT)/top_slice1_on_phase0.v); \
+	$(call expect_fail,no-database,scan-top TOP_DB=$(BAD_OUT)/missing.odb \
+	  TOP_NETLIST=$(BAD_OUT)/no-database/top/2_place.v); \
 	$(call expect_fail,no-reset,xcheck XCHECK_PLUSARGS=+reset_cycles=0); \
 	$(call expect_fail,fault-unexpected,bist-netlist BIST_EXPECT=); \
 	if [ $$status = 0 ]; then echo "netsim-bad-inputs: PASS ($(BAD_RUNS) bad inputs, each failed its check)"; \
