@@ -1386,14 +1386,21 @@ module nilgai_rf_bench
   // Run 5: refused reallocation requests
   // ================================================================
   task automatic run_refused();
+    int first;
+    int count;
+
+    // Every warp donates once, so every drain count is used
+    alloc_run(0, 64, num_banks - 1);
+    alloc_run(0, 64, num_banks);
     fill_warps(0, 7);
 
+    count = alloc_completed;
     alloc_run(0, 1, 4 * num_banks + 1);
     alloc_run(5, 0, num_banks / 2);
     alloc_run(60, 5, num_banks / 2);
     alloc_run(10, 1, num_banks + 1);
     alloc_run(63, 1, 63);
-    bench_check(alloc_completed == 5 && alloc_last_error == 1, "refused requests did not all end");
+    bench_check(alloc_completed == count + 5 && alloc_last_error == 1, "refused requests did not all end");
 
     // A request that changes nothing passes
     alloc_run(0, 64, num_banks);
@@ -1420,6 +1427,18 @@ module nilgai_rf_bench
     alloc_run(12, 1, 3 * num_banks + 1);
     alloc_run(12, 3, num_banks);
     csr_check_allocation(0, 63);
+    csr_check_counters();
+
+    // Random requests, each judged by the model, then every register of
+    // every warp written and read back
+    for (int i = 0; i < 48; i++) begin
+      first = rand_below(64);
+      count = 1 + rand_below(4);
+      alloc_run(first, count, rand_below(5) == 0 ? rand_below(64) : rand_below(2 * num_banks + 1));
+    end
+    csr_check_allocation(0, 63);
+    fill_warps(0, 63);
+    read_warps(0, 63, 4 * 4 * num_banks);
     csr_check_counters();
     csr_write_reg(CSR_ALLOC_ERRORS, 32'h1);
     model.alloc_errors = 0;
@@ -1525,6 +1544,16 @@ module nilgai_rf_bench
     model.alloc_errors = 0;
     csr_check_counters();
 
+    // A counter read while it counts keeps its value while csr_ack is 1
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < 120; k++)
+        void'(submit(k % READ_PORTS, 33, 4 * num_banks + k % 64));
+      csr_read(CSR_RANGE_READS, value);
+      csr_read(CSR_RANGE_READS + 16'(i % 2), value);
+      wait_idle();
+    end
+    csr_check_counters();
+
     // Unmapped addresses read zero and ignore writes
     unmapped = '{16'h0006, 16'h000F, 16'h0018, 16'h001F, 16'h0020 + num_banks, 16'h003F,
                  16'h0080, 16'h00C0, 16'h0100, 16'h1040, 16'h8001, 16'hFFFF};
@@ -1591,7 +1620,11 @@ module nilgai_rf_bench
       csr_expect(CSR_BIST_FAIL + 16'(s), 32'h0, $sformatf("BIST_FAIL[%0d]", s));
     csr_check_allocation(0, 63);
 
-    // Every warp after BIST: the default allocation, nothing grown
+    // Every warp after BIST: the default allocation, nothing grown, and
+    // every drain count back at rest
+    alloc_run(0, 64, num_banks - 1);
+    alloc_run(0, 64, num_banks);
+    csr_check_allocation(0, 63);
     fill_warps(0, 63);
     read_warps(0, 63, 4 * num_banks + 4);
     csr_expect(CSR_ALLOC_ERRORS, 32'h1, "ALLOC_ERRORS after the aborted request");
