@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# nilgai_rf.mk    Top flow from RTL through global placement
+# nilgai_rf.mk    Top flow from RTL to GDS, views and sign-off
 # ------------------------------------------------------------------------------
 
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
@@ -27,9 +27,13 @@ TOP_PARAMS  ?= NUM_BANKS=10
 # port budgets.
 SLICE_ABSTRACT := $(TOP_ROOT)/build/rf_slice/rf_slice.lef
 SLICE_VIEW     := $(TOP_ROOT)/build/rf_slice/rf_slice_slow.lib
-TOP_SLICE_LEF  ?= $(or $(wildcard $(SLICE_ABSTRACT)),$(TOP_OUT)/placeholder/rf_slice.lef)
+TOP_SLICE_LEF  ?= $(if $(wildcard $(SLICE_ABSTRACT)),$(TOP_OUT)/rf_slice_access.lef,$(TOP_OUT)/placeholder/rf_slice.lef)
 TOP_SLICE_LIB  ?= $(or $(wildcard $(SLICE_VIEW)),$(TOP_OUT)/placeholder/rf_slice_slow.lib)
+TOP_SLICE_FAST ?= $(or $(wildcard $(TOP_ROOT)/build/rf_slice/rf_slice_fast.lib),$(TOP_SLICE_LIB))
+TOP_SLICE_TYP  ?= $(or $(wildcard $(TOP_ROOT)/build/rf_slice/rf_slice_typ.lib),$(TOP_SLICE_LIB))
+TOP_SLICE_GDS  ?= $(TOP_ROOT)/build/rf_slice/final.gds
 PLACEHOLDER_WINDOW ?= 80.0
+TOP_BANKS          := $(patsubst NUM_BANKS=%,%,$(filter NUM_BANKS=%,$(TOP_PARAMS)))
 
 # ------------------------------------------------------------------------------
 # Libraries: slow corner, RVT first so that it gives the flops
@@ -52,7 +56,8 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
 # Layout settings
 # ------------------------------------------------------------------------------
 
-TOP_PLACE_DENSITY ?= 0.50
+TOP_PLACE_DENSITY  ?= 0.50
+TOP_ROUTE_THREADS  ?= 8
 TOP_MAX_WIRE      ?= 150
 TOP_TRUNK_LAYERS  ?= M6-M7
 
@@ -76,28 +81,43 @@ TOP_FLOW_FILES := $(sort $(wildcard $(TOP_ROOT)/flow/common/*.tcl)) \
 TOP_VIEWS      := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
 TOP_LAYOUT_SET := $(TOP_VT) $(TOP_DONT_USE) $(TOP_PLACE_DENSITY) $(TOP_MAX_WIRE) $(TOP_TRUNK_LAYERS)
 
-$(eval $(call top_stamp,placeholder,$(TOP_ROOT)/flow/scripts/top_abstract.py,$(PLACEHOLDER_WINDOW)))
+$(eval $(call top_stamp,placeholder,$(TOP_ROOT)/flow/scripts/top_abstract.py $(wildcard $(SLICE_ABSTRACT)),$(PLACEHOLDER_WINDOW) $(TOP_BANKS)))
 $(eval $(call top_stamp,synth,$(TOP_SOURCES) $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_ROOT)/tools/synth.tcl,$(TOP_PARAMS) $(TOP_VT) $(TOP_DONT_USE),$(TOP_SLICE_LIB)))
 $(eval $(call top_stamp,floorplan,$(TOP_OUT)/synth.v $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW_FILES) $(addprefix $(TOP_ROOT)/flow/top/,floorplan.tcl pins.tcl pdn.tcl),$(TOP_LAYOUT_SET),$(TOP_OUT)/synth.v $(TOP_SLICE_LEF)))
-$(eval $(call top_stamp,place,$(TOP_OUT)/1_floorplan.odb $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_FLOW_FILES) $(TOP_ROOT)/flow/top/place.tcl,$(TOP_LAYOUT_SET),$(TOP_OUT)/1_floorplan.odb))
+TOP_LATE_FILES := $(TOP_FLOW_FILES) $(TOP_ROOT)/flow/top/report.tcl $(TOP_SLICE_LIB) $(TOP_SLICE_FAST)
+$(eval $(call top_stamp,cts,$(TOP_OUT)/2_place.odb $(TOP_SDC) $(TOP_LATE_FILES) $(TOP_ROOT)/flow/top/cts.tcl,$(TOP_LAYOUT_SET),$(TOP_OUT)/2_place.odb))
+$(eval $(call top_stamp,groute,$(TOP_OUT)/3_cts.odb $(TOP_SDC) $(TOP_LATE_FILES) $(TOP_ROOT)/flow/top/groute.tcl,$(TOP_LAYOUT_SET),$(TOP_OUT)/3_cts.odb))
+$(eval $(call top_stamp,route,$(TOP_OUT)/4_groute.odb $(TOP_SDC) $(TOP_LATE_FILES) $(TOP_ROOT)/flow/top/route.tcl,$(TOP_LAYOUT_SET) $(TOP_ROUTE_THREADS),$(TOP_OUT)/4_groute.odb))
+$(eval $(call top_stamp,place,$(TOP_OUT)/1_floorplan.odb $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_FLOW_FILES) $(TOP_ROOT)/flow/top/place.tcl $(TOP_ROOT)/flow/scripts/scan_chains.py,$(TOP_LAYOUT_SET),$(TOP_OUT)/1_floorplan.odb))
 
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
 
-TOP_ENV = PLATFORM_DIR=$(TOP_PLATFORM) FLOW_DIR=$(TOP_ROOT)/flow \
+TOP_ENV = PLATFORM_DIR=$(TOP_PLATFORM) FLOW_DIR=$(TOP_ROOT)/flow PYTHON=$(PYTHON) \
           FLOW_VT="$(TOP_VT)" FLOW_VT_LEF="$(TOP_VT_LEF)" FLOW_MACROS= FLOW_TOP_LAYER=M7 \
           TOP_RESULTS=$(TOP_OUT) TOP_REPORTS=$(TOP_OUT)/reports \
           TOP_NETLIST=$(TOP_OUT)/synth.v TOP_SDC=$(TOP_SDC) \
           TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB=$(TOP_SLICE_LIB) \
           TOP_DONT_USE="$(TOP_DONT_USE)" TOP_THREADS=$(THREADS) \
           TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_MAX_WIRE=$(TOP_MAX_WIRE) \
-          TOP_TRUNK_LAYERS=$(TOP_TRUNK_LAYERS)
+          TOP_TRUNK_LAYERS=$(TOP_TRUNK_LAYERS) TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS)
+TOP_ENV += TOP_SLICE_LIB_SLOW=$(TOP_SLICE_LIB) TOP_SLICE_LIB_FAST=$(TOP_SLICE_FAST) \
+           TOP_SLICE_LIB_TYP=$(TOP_SLICE_TYP)
+TOP_CORNER_ENV = TOP_CORNERS="slow fast"
 
 $(TOP_OUT)/placeholder/rf_slice.lef $(TOP_OUT)/placeholder/rf_slice_slow.lib &: $(TOP_STAMPS)/placeholder.sum
 	@mkdir -p $(TOP_OUT)/placeholder
 	$(PYTHON) $(TOP_ROOT)/flow/scripts/top_abstract.py --window-end $(PLACEHOLDER_WINDOW) \
-	  --lef $(TOP_OUT)/placeholder/rf_slice.lef --lib $(TOP_OUT)/placeholder/rf_slice_slow.lib
+	  --banks $(TOP_BANKS) --slice-lef $(SLICE_ABSTRACT) --lef $(TOP_OUT)/placeholder/rf_slice.lef --lib $(TOP_OUT)/placeholder/rf_slice_slow.lib
+
+# The slice's abstract blocks every layer over its whole outline, its pins
+# included, so the router finds no access to them. The top routes against a
+# copy whose obstructions stop at the outline and where the pins of their
+# layer begin.
+$(TOP_OUT)/rf_slice_access.lef: $(SLICE_ABSTRACT) $(TOP_ROOT)/flow/scripts/top_slice_access.py
+	@mkdir -p $(@D)
+	$(PYTHON) $(TOP_ROOT)/flow/scripts/top_slice_access.py $< $@
 
 $(TOP_OUT)/synth.v: $(TOP_STAMPS)/synth.sum
 	@mkdir -p $(TOP_LOGS)
@@ -119,6 +139,75 @@ $(TOP_OUT)/2_place.odb $(TOP_OUT)/2_place.def &: $(TOP_STAMPS)/place.sum
 	$(TOP_ENV) $(call run_pnr,$(TOP_ROOT)/flow/top/place.tcl,$(TOP_LOGS)/place.log)
 	@cat $(TOP_OUT)/reports/place_summary.txt
 
+$(TOP_OUT)/3_cts.odb: $(TOP_STAMPS)/cts.sum
+	$(TOP_ENV) $(TOP_CORNER_ENV) $(call run_pnr,$(TOP_ROOT)/flow/top/cts.tcl,$(TOP_LOGS)/cts.log)
+	@cat $(TOP_OUT)/reports/cts_summary.txt
+
+$(TOP_OUT)/4_groute.odb: $(TOP_STAMPS)/groute.sum
+	$(TOP_ENV) $(TOP_CORNER_ENV) $(call run_pnr,$(TOP_ROOT)/flow/top/groute.tcl,$(TOP_LOGS)/groute.log)
+	@cat $(TOP_OUT)/reports/groute_summary.txt
+
+$(TOP_OUT)/final.def $(TOP_OUT)/6_final.odb $(TOP_OUT)/nilgai_rf.v $(TOP_OUT)/nilgai_rf.spef &: $(TOP_STAMPS)/route.sum
+	$(TOP_ENV) $(TOP_CORNER_ENV) $(call run_pnr,$(TOP_ROOT)/flow/top/route.tcl,$(TOP_LOGS)/route.log)
+	@cat $(TOP_OUT)/reports/route_summary.txt
+
+# ------------------------------------------------------------------------------
+# Stream, views and picture
+# ------------------------------------------------------------------------------
+
+TOP_GDS_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                $(foreach flavor,$(TOP_VT_LEF),$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+                $(TOP_SLICE_LEF)
+TOP_GDS_CELLS := $(foreach flavor,$(TOP_VT_LEF),$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+$(TOP_OUT)/final.gds: $(TOP_OUT)/final.def $(TOP_SLICE_GDS) $(TOP_ROOT)/flow/scripts/top_gds.py
+	$(PYTHON_EXE) $(TOP_ROOT)/flow/scripts/top_gds.py --def $(TOP_OUT)/final.def \
+	  --tech $(TOP_PLATFORM)/KLayout/asap7.lyt $(addprefix --lef ,$(TOP_GDS_LEFS)) \
+	  $(addprefix --gds ,$(TOP_GDS_CELLS) $(TOP_SLICE_GDS)) --out $@
+
+# Each corner's timing view comes from a session of its own, so no view
+# takes another corner's delays. The constraints lose their driving cells.
+TOP_VIEWS_SDC := $(TOP_OUT)/views_sdc
+TOP_MODES     := func shift
+TOP_VIEW_LIBS := $(foreach corner,slow fast typ,$(TOP_OUT)/nilgai_rf_$(corner).lib)
+
+$(TOP_VIEWS_SDC)/func.sdc: $(wildcard $(TOP_ROOT)/constraints/nilgai_rf/*.sdc)
+	@mkdir -p $(@D)
+	cp $(TOP_ROOT)/constraints/nilgai_rf/*.sdc $(@D)/
+	sed -i '/set_driving_cell/d' $(@D)/margins.sdc
+
+$(TOP_OUT)/nilgai_rf_%.lib: $(TOP_OUT)/6_final.odb $(TOP_VIEWS_SDC)/func.sdc $(TOP_ROOT)/flow/top/views.tcl
+	$(TOP_ENV) TOP_CORNERS=$* TOP_VIEWS_MODE=func TOP_VIEWS_DIR=$(TOP_OUT) \
+	  TOP_VIEWS_SDC=$(TOP_VIEWS_SDC)/func.sdc \
+	  $(call run_pnr,$(TOP_ROOT)/flow/top/views.tcl,$(TOP_LOGS)/views_func_$*.log)
+
+$(TOP_OUT)/nilgai_rf.lef $(TOP_OUT)/nilgai_rf_func.sdc: $(TOP_OUT)/nilgai_rf_slow.lib
+
+$(TOP_OUT)/nilgai_rf_shift.sdc: $(TOP_OUT)/6_final.odb $(TOP_VIEWS_SDC)/func.sdc $(TOP_ROOT)/flow/top/views.tcl
+	$(TOP_ENV) TOP_CORNERS=slow TOP_VIEWS_MODE=shift TOP_VIEWS_DIR=$(TOP_OUT) \
+	  TOP_VIEWS_SDC=$(TOP_VIEWS_SDC)/shift.sdc \
+	  $(call run_pnr,$(TOP_ROOT)/flow/top/views.tcl,$(TOP_LOGS)/views_shift.log)
+
+TOP_PICTURE := $(TOP_ROOT)/doc/images/nilgai_rf.png
+
+$(TOP_PICTURE): $(TOP_OUT)/final.gds $(TOP_ROOT)/flow/scripts/top_picture.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(TOP_ROOT)/flow/scripts/top_picture.py $< $@
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Only one whole sign-off runs on the machine at a time.
+TOP_SIGNOFF_OUT := $(TOP_ROOT)/build/signoff/nilgai_rf
+
+$(TOP_SIGNOFF_OUT)/report.json: $(TOP_OUT)/final.gds $(TOP_OUT)/final.def $(TOP_OUT)/synth.v \
+                                $(TOP_ROOT)/signoff/nilgai_rf.toml
+	@while pgrep -f "signoff run .*--out" > /dev/null && ! pgrep -f "signoff run .*--only" > /dev/null; do sleep 60; done
+	cd $(TOP_ROOT) && signoff run signoff/nilgai_rf.toml --out $(TOP_SIGNOFF_OUT) \
+	  > $(TOP_LOGS)/signoff.log 2>&1 || { tail -40 $(TOP_LOGS)/signoff.log; exit 1; }
+	@tail -40 $(TOP_LOGS)/signoff.log
+
 $(TOP_OUT)/bumps.toml: $(TOP_OUT)/1_floorplan.def $(TOP_ROOT)/flow/scripts/top_bumps.py
 	$(PYTHON) $(TOP_ROOT)/flow/scripts/top_bumps.py $(TOP_OUT)/1_floorplan.def $@
 
@@ -130,10 +219,19 @@ $(TOP_OUT)/floorplan_check.txt: $(TOP_OUT)/2_place.def $(TOP_ROOT)/flow/scripts/
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: top-synth top-floorplan top-place top-bumps top-check ci-top
+.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-gds top-views \
+        top-picture top-signoff top-bumps top-check ci-top
 top-synth:     $(TOP_OUT)/synth.v
 top-floorplan: $(TOP_OUT)/1_floorplan.odb
 top-place:     $(TOP_OUT)/2_place.odb
+top-cts:       $(TOP_OUT)/3_cts.odb
+top-groute:    $(TOP_OUT)/4_groute.odb
+top-route:     $(TOP_OUT)/final.def
+top-gds:       $(TOP_OUT)/final.gds
+top-views:     $(TOP_VIEW_LIBS) $(TOP_OUT)/nilgai_rf.lef $(TOP_OUT)/nilgai_rf.v $(TOP_OUT)/nilgai_rf.spef \
+               $(TOP_OUT)/nilgai_rf_func.sdc $(TOP_OUT)/nilgai_rf_shift.sdc
+top-picture:   $(TOP_PICTURE)
+top-signoff:   $(TOP_SIGNOFF_OUT)/report.json
 top-bumps:     $(TOP_OUT)/bumps.toml
 top-check:     $(TOP_OUT)/floorplan_check.txt
 ci-top:        top-place top-bumps top-check

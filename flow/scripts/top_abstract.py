@@ -7,6 +7,7 @@ outline and pin windows. The views stand in for the hardened slice until
 its own abstract exists, and are never used for sign-off."""
 
 import argparse
+import re
 from pathlib import Path
 
 TRACK_PITCH = 0.048
@@ -50,6 +51,15 @@ def tracks(start, end, count):
             for index in range(count)]
 
 
+def slice_outline(path):
+    text = Path(path).read_text()
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text)
+    banks = len(re.findall(r"^\s*PIN grt_valid\[\d+\]\s*$", text, re.M))
+    if not size or banks == 0:
+        raise SystemExit("%s has no size or no grt_valid pins" % path)
+    return float(size.group(1)), float(size.group(2)), banks
+
+
 def pin_rect(x, edge, height):
     left = x - PIN_WIDTH / 2
     right = x + PIN_WIDTH / 2
@@ -62,13 +72,20 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--width", type=float, default=225.0)
     parser.add_argument("--height", type=float, default=135.0)
-    parser.add_argument("--banks", type=int, default=8)
+    parser.add_argument("--banks", type=int)
+    parser.add_argument("--slice-lef")
     parser.add_argument("--window-start", type=float, default=2.0)
     parser.add_argument("--window-end", type=float, required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--lib", required=True)
     args = parser.parse_args()
 
+    # The hardened slice's own abstract, where it exists, gives the outline
+    # and the bank count, so the timing view matches its pins.
+    if args.slice_lef and Path(args.slice_lef).exists():
+        args.width, args.height, args.banks = slice_outline(args.slice_lef)
+    if not args.banks:
+        raise SystemExit("the bank count comes from --banks or --slice-lef")
     width = round(args.width, 3)
     height = round(args.height, 3)
     inputs, outputs, data_in, data_out, scan = slice_ports(args.banks)

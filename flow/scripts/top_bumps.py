@@ -52,15 +52,16 @@ def main():
                  % (LAYER, args.def_file))
 
     # Bumps alternate VDD and VSS in both directions on the pitch, and each
-    # bump feeds every strap of its own net under its pad.
+    # bump feeds every strap of its own net under its pad. A pad that would
+    # reach past the die edge gets no bump.
     sources = {"VDD": [], "VSS": []}
     bumps = []
     row = 0
     y = die[1] + BUMP_PITCH / 2
-    while y < die[3]:
+    while y + PAD_SIZE / 2 <= die[3]:
         column = 0
         x = die[0] + BUMP_PITCH / 2
-        while x < die[2]:
+        while x + PAD_SIZE / 2 <= die[2]:
             net = "VDD" if (row + column) % 2 == 0 else "VSS"
             points = [strap for strap_net, strap, low, high in lines
                       if strap_net == net and abs(strap - x) <= PAD_SIZE / 2

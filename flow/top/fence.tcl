@@ -3,8 +3,8 @@
 # ------------------------------------------------------------------------------
 
 # Gates between the last register and a slice input pin form the trunk,
-# which runs east along the spine. Every other cell of the top belongs in
-# the fence at the west end.
+# which runs along the spine, with the repeaters behind slice outputs.
+# Every other cell of the top belongs in the fence at the west end.
 proc trunk_cells {block} {
   set trunk [dict create]
   set pending {}
@@ -30,6 +30,37 @@ proc trunk_cells {block} {
       foreach input [$driver getITerms] {
         if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
           lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+
+  # Repeaters on the slices' outputs run west along the spine as well, up to
+  # the first gate that is not a buffer or an inverter.
+  set pending {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set load [$iterm getInst]
+      set cell [$load getMaster]
+      if {[$cell isBlock] || [$cell isSequential] || [dict exists $trunk $load]
+          || ![string match {[BI][UN][FV]x*} [$cell getName]]} {
+        continue
+      }
+      dict set trunk $load 1
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
         }
       }
     }

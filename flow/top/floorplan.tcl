@@ -155,7 +155,9 @@ foreach row [$block getRows] {
 # ------------------------------------------------------------------------------
 
 # The top's own cells are fenced into the west end of the spine, next to
-# the request pins, at half density. The trunk's gates stay out of the
+# the request pins, at 35% of the netlist's cell area. Scan flops, repair and
+# the clock tree grow that area by about half, and the fence edge crowds
+# global routing at 50%. The trunk's gates stay out of the
 # fence, so its repeaters can take them east along the spine.
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -164,7 +166,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$cell getWidth]] * \
                        [ord::dbu_to_microns [$cell getHeight]]}]
 }
-set region_length [snap_up [expr {max(40.0, $cell_area / (0.5 * $spine))}] $x_grid]
+set region_length [snap_up [expr {max(40.0, $cell_area / (0.35 * $spine))}] $x_grid]
 if {$region_length > [lindex $keepout 0] - 40.0} {
   error "the top's logic needs [format %.1f $region_length] um of spine"
 }

@@ -4,11 +4,54 @@
 
 source $::env(FLOW_DIR)/top/setup.tcl
 source $::env(FLOW_DIR)/top/fence.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
 
 read_db $results/1_floorplan.odb
 source $::env(FLOW_DIR)/top/timing.tcl
 set_layers
 set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Scan flops
+# ------------------------------------------------------------------------------
+
+# The test clock divider and the asynchronous reset synchronizers stay out
+# of the chains: the divider makes the shift clocks, and no scan flop has an
+# asynchronous clear. The register port's csr_clk flops stay out as well,
+# because in func mode a chain through them would cross from csr_clk into
+# clk, which the constraints bound in the other direction only.
+proc clocked_by {inst mux} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] getName] eq $mux} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set scan_twins {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set db [ord::get_db]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $scan_twins $master]} { continue }
+  if {[string match u_test_clock_gen.* [$inst getName]]} { continue }
+  if {[clocked_by $inst u_test_clock_gen.u_csr_mux.u_cell]} { continue }
+  replace_master $inst [$db findMaster [dict get $scan_twins $master]]
+  incr swapped
+}
+puts "scan swap: $swapped flops replaced by scan flops"
+
+# Swapped flops are new instances, so they join the fence again.
+update_fence $block [lindex [$block getGroups] 0]
 
 # Data and slice scan nets run straight from pin to slice pin, so they
 # keep their single wire and get no buffers.
@@ -83,8 +126,46 @@ foreach inst [$block getInsts] {
 global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY) \
                  -pad_left 1 -pad_right 1
 
+# ------------------------------------------------------------------------------
+# Scan chains by location
+# ------------------------------------------------------------------------------
+
+# The top's own chains are scan_in[64] to scan_in[71], all on shift_ph0.
+set top_chain_base 64
+write_scan_flops $results/scan_flops.csv
+exec $::env(PYTHON) $::env(FLOW_DIR)/scripts/scan_chains.py \
+  $results/scan_flops.csv $results/scan_plan.csv $results/scan_chains.txt \
+  --chains 8 --limit 500 --not-last {stage_q[0]} >@ stdout
+
+set chains [dict create]
+set plan [open $results/scan_plan.csv]
+set header [gets $plan]
+while {[gets $plan line] >= 0} {
+  set fields [split $line ,]
+  dict lappend chains [lindex $fields 0] [join [lrange $fields 1 end] ,]
+}
+close $plan
+set order [open $results/scan_order.csv w]
+puts $order $header
+dict for {chain names} $chains {
+  if {[string match {*stage_q?0?*} [lindex $names end]]} {
+    flow_fail "chain $chain ends on a synchronizer's first stage"
+  }
+  foreach name $names {
+    puts $order "[expr {$chain + $top_chain_base}],$name"
+  }
+}
+close $order
+stitch_scan_chains $results/scan_order.csv scan_in scan_out scan_en
+global_connect
+
+global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY) \
+                 -pad_left 1 -pad_right 1 -incremental
+
 # The grant trunk is about 900 um long, so its nets are cut into
 # repeated pieces and kept to the upper routing layers.
+# The scan enable reaches every flop, so it gets its tree from the fanout limit.
+set_max_fanout 24 [current_design]
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(TOP_MAX_WIRE)
 repair_timing -setup -setup_margin 0
@@ -92,6 +173,38 @@ repair_timing -setup -setup_margin 0
 # Setup repair can move repeaters off long wires, so their length is
 # repaired once more.
 repair_design -max_wire_length $::env(TOP_MAX_WIRE)
+
+# ------------------------------------------------------------------------------
+# Trunk repeaters
+# ------------------------------------------------------------------------------
+
+# The repairs size the spine's repeaters for the slack they see with ideal
+# clocks, which the slices' insertion delay later takes away. Each repeater
+# of the trunk is made strong, and every trunk net, new ones included, is
+# held to M6 and M7.
+set strong [dict create \
+  BUF [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] \
+  INV [[ord::get_db] findMaster INVx8_ASAP7_75t_L]]
+set trunk_nets {}
+set resized 0
+dict for {inst member} [trunk_cells $block] {
+  set name [$inst getName]
+  if {[$inst isDoNotTouch] || [string match u_test_clock_gen.* $name]} { continue }
+  set kind [string range [[$inst getMaster] getName] 0 2]
+  if {[dict exists $strong $kind]} {
+    $inst swapMaster [dict get $strong $kind]
+    incr resized
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend trunk_nets [$net getName]
+    }
+  }
+}
+set_net_routing -layers $::env(TOP_TRUNK_LAYERS) [get_nets [lsort -unique $trunk_nets]]
+puts "trunk: $resized repeaters made strong"
+
 update_fence $block $region_group
 detailed_placement
 check_placement -verbose

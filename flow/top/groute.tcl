@@ -1,0 +1,50 @@
+# ------------------------------------------------------------------------------
+# groute.tcl    Global routing and repair on routed estimates
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/top/setup.tcl
+source $::env(FLOW_DIR)/top/fence.tcl
+source $::env(FLOW_DIR)/top/report.tcl
+
+read_db $results/3_cts.odb
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/top/timing.tcl
+set_propagated_clock [all_clocks]
+set_layers
+set block [ord::get_db_block]
+set region_group [lindex [$block getGroups] 0]
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# M8 and M9 carry only the supply mesh.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.2
+
+global_route -congestion_iterations 50 \
+             -congestion_report_file $reports/groute_congestion.rpt
+estimate_parasitics -global_routing
+report_stage groute_before
+
+# ------------------------------------------------------------------------------
+# Repair on routed wires
+# ------------------------------------------------------------------------------
+
+# Long wires were cut at placement. A second repair_design here buffers
+# thousands of nets for slew that the routed estimate barely misses, so only
+# timing is repaired.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10
+update_fence $block $region_group
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_final.rpt
+
+estimate_parasitics -global_routing
+report_stage groute
+write_db $results/4_groute.odb
+puts "FLOW-DONE groute"
