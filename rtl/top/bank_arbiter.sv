@@ -152,14 +152,17 @@ module bank_arbiter
   assign mark_resolved = |(mark_q & (access_grant | range_grant | group_stalled));
   assign mark_idle     = ~|(mark_q & port_valid);
 
+  // A mark that clears is given out again in the same cycle. Waiting a
+  // cycle with no mark let one port take every new mark ahead of another
+  // that lost in the same cycles (protocol model, three ports).
+  logic mark_keep;
+
+  assign mark_keep = mark_valid_q & ~mark_resolved & ~(mark_idle & mark_idle_q);
+
   always_comb begin
-    mark_valid_next = mark_valid_q;
+    mark_valid_next = mark_keep;
     mark_next       = mark_q;
-    if (mark_valid_q) begin
-      if (mark_resolved || (mark_idle && mark_idle_q)) begin
-        mark_valid_next = 1'b0;
-      end
-    end else if (|conflict_lost) begin
+    if (!mark_keep && |conflict_lost) begin
       mark_valid_next = 1'b1;
       mark_next       = mark_pick;
     end
