@@ -131,9 +131,10 @@ advances by one port in every cycle. The port at the pointer has the
 highest priority, and the next ports follow in turn, wrapping from port 5
 to port 0.
 
-At most one port is marked. When no port is marked and one or more ports are
-dropped by rule 4 in a cycle, the first of them in that cycle's priority
-order is marked from the next cycle on. The marked port wins every conflict
+At most one port is marked. When no port is marked, or the mark is cleared
+in this cycle, and one or more ports are dropped by rule 4 in the cycle, the
+first of them in that cycle's priority order is marked from the next cycle
+on. The marked port wins every conflict
 on the bank of its request, and rules 1 to 3 still apply to it. The mark is
 cleared in the cycle in which the request of the marked port is granted,
 with or without a bank access, or is dropped by rule 1. It is also cleared
@@ -141,7 +142,10 @@ when the marked port takes no request in two consecutive cycles. A drop by
 rule 3 leaves the mark in place.
 
 A request dropped by rule 4 whose port presents it again in the cycle after
-each stall is granted at the latest on its sixth replay. Replays dropped by
+each stall is granted at the latest on its sixth replay. The bound holds for
+the port, not for one request: a newer request of the same port that is
+granted first also clears the mark. The protocol models confirm the bound
+at two and three ports only (Protocol Models, section 6). Replays dropped by
 rule 3 are not counted. A drop by rule 1 clears the mark, and the count
 starts again.
 
