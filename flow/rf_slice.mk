@@ -164,6 +164,12 @@ $(SLICE_OUT)/final.gds: $(STAMPS)/gds.sum
 	  $(foreach flavor,$(SLICE_VT_LEF),--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
 	  --black-box 'fake.*' --out $@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 
+# The picture is drawn by the open tool from the DEF, offscreen
+$(ROOT)/doc/images/rf_slice.png: $(SLICE_OUT)/final.def $(ROOT)/flow/slice/image.tcl
+	@mkdir -p $(@D)
+	FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(ROOT)/flow/slice/image.tcl > $(LOGS)/image.log 2>&1 \
+	  || { tail -5 $(LOGS)/image.log; exit 1; }
+
 # View constraints: the mode's files without the ports' driving cell
 $(SLICE_OUT)/sdc/views/func.sdc: $(SLICE_SDC_ALL)
 	@mkdir -p $(@D)
@@ -199,7 +205,7 @@ $(SLICE_OUT)/equiv.pass: $(STAMPS)/equiv.sum
 # ------------------------------------------------------------------------------
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-groute slice-route slice-final \
-        slice-gds slice-views slice-signoff slice-check slice-equiv ci-slice
+        slice-gds slice-views slice-image slice-signoff slice-check slice-equiv ci-slice
 slice-synth:     $(SLICE_OUT)/synth.v
 slice-floorplan: $(SLICE_OUT)/1_floorplan.odb
 slice-place:     $(SLICE_OUT)/2_place.odb
@@ -209,6 +215,7 @@ slice-route:     $(SLICE_OUT)/5_route.odb
 slice-final:     $(SLICE_OUT)/6_final.odb
 slice-gds:       $(SLICE_OUT)/final.gds
 slice-views:     $(foreach corner,$(VIEW_CORNERS),$(SLICE_OUT)/rf_slice_$(corner).lib) $(SLICE_OUT)/rf_slice.lef
+slice-image:     $(ROOT)/doc/images/rf_slice.png
 slice-signoff:   slice-views $(SIGNOFF_OUT)/report.json
 slice-check:     $(SLICE_OUT)/check.pass
 slice-equiv:     $(SLICE_OUT)/equiv.pass

@@ -96,16 +96,18 @@ foreach inst [$block getInsts] {
 
 # A 25 fF macro clock pin would slow an upper tree net and every register
 # below it, so each macro gets its own buffer beside its clock pin and only
-# that buffer's input climbs the tree.
+# that buffer's input climbs the tree. Its names are kept to plain characters,
+# since the SPEF reader refused the escaped brackets of the macro's name.
 set dbu [$block getDbUnitsPerMicron]
 set drivers {}
 foreach macro $macros {
   set name [$macro getName]
   set pin  [$macro findITerm clk]
   lassign [$pin getAvgXY] found x y
+  set tag [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
   insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $name/clk] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name ${name}_clock -net_name ${name}_clock
+    -buffer_name ${tag}_clock -net_name ${tag}_clock
   set net [$pin getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
