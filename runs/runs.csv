@@ -4,3 +4,7 @@ nilgai_rf-place-1,nilgai_rf,place,-273.2,-30843.3,-13.8,,,265169.4,bd35730,slice
 nilgai_rf-place-2,nilgai_rf,place,-63.0,-5440.4,-13.8,,,265169.4,7353410,routing held to M2-M7; RTL of c52e11c with grant_bcast edited in the working tree; placeholder slice timing view; ideal clocks; stall +72.6 ps; grant broadcast +49.7 ps; only BIST result capture fails
 rf_slice-place-2,rf_slice,place,99.5,0.0,-5.7,,,32168.9,f18c002,B=10; 250.83 x 128.25 um; 52.4% utilization; ideal clocks; -37.8 ps before the channel and repair fixes
 rf_slice-place-3,rf_slice,place,79.5,0.0,-5.8,,,32168.9,a8a62a0,B=10; control pin window moved from 84.8 to 69.9 um of slice x; ideal clocks
+nilgai_rf-place-3a,nilgai_rf,place,-161.2,-9783.2,-13.8,,,3173.7,f1e7e4a,B=10; slice abstract 250.83 x 128.25 um; die 1024.974 x 326.160 um; placeholder slice timing at ten banks; ideal clocks; stall +75.0 ps; grant broadcast -52.6 ps; window 94.518 against 95.665 um; only the R0 bank computation fails apart from the grants
+nilgai_rf-place-3b,nilgai_rf,place,-182.6,-16662.6,-13.8,,,3540.6,f1e7e4a,top scan swap and eight chains of 3715 flops; placeholder slice timing; ideal clocks; stall +44.7 ps; grant broadcast -71.5 ps; slice-output repeaters pulled into the fence
+nilgai_rf-place-3c,nilgai_rf,place,-176.9,-7452.4,-8.9,,,3755.7,f1e7e4a,slice's own slow Liberty; slice-output repeaters out of the fence; repairs close reachable ends; ideal clocks; stall +22.6 ps; grant broadcast +30.8 ps; only the R0 bank computation fails
+nilgai_rf-place-3d,nilgai_rf,place,-122.3,-7040.8,-8.0,,,3624.0,f1e7e4a,fence at 35% density (115.8 um of spine); ideal clocks; stall +11.2 ps; grant broadcast -21.3 ps

@@ -189,7 +189,8 @@ set trunk_nets {}
 set resized 0
 dict for {inst member} [trunk_cells $block] {
   set name [$inst getName]
-  if {[$inst isDoNotTouch] || [string match u_test_clock_gen.* $name]} { continue }
+  if {[$inst isDoNotTouch] || [string match u_test_clock_gen.* $name]
+      || [string match spine_out* $name]} { continue }
   set kind [string range [[$inst getMaster] getName] 0 2]
   if {[dict exists $strong $kind]} {
     $inst swapMaster [dict get $strong $kind]
