@@ -92,6 +92,7 @@ exec $::env(PYTHON) $flow_dir/scripts/slice_outline.py \
   --share-data-strip $share_data_strip \
   --share-channels $share_channels \
   --share-control-strip $share_control_strip \
+  --pair-gap $macro_pair_gap \
   --min-channel [expr {$row_min_width + 2 * $macro_halo_x + 0.5}] >@ stdout
 source $out/floorplan_plan.tcl
 

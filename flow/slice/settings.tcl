@@ -54,6 +54,10 @@ set edge_margin         1.0
 
 set pdn_pin_layer       M6
 set pdn_pitch           5.4
+# The M5 straps at half the M6 pitch shorten the rail runs to the stacks and
+# double the straps across each map macro, whose 3 mW at the workload drops
+# 8.4 mV (1.2%) with straps at 5.4 um.
+set pdn_m5_pitch        2.7
 set pdn_macro_masters   [list $bank_master $map_master]
 
 # ------------------------------------------------------------------------------
