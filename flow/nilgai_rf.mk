@@ -59,7 +59,7 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
 TOP_PLACE_DENSITY  ?= 0.50
 TOP_ROUTE_THREADS  ?= 8
 TOP_MAX_WIRE      ?= 150
-TOP_TRUNK_LAYERS  ?= M6-M7
+TOP_TRUNK_LAYERS  ?= M4-M7
 
 # ------------------------------------------------------------------------------
 # Content stamps: a stage reruns when its inputs' contents change
@@ -88,6 +88,7 @@ TOP_LATE_FILES := $(TOP_FLOW_FILES) $(TOP_ROOT)/flow/top/report.tcl $(TOP_SLICE_
 $(eval $(call top_stamp,cts,$(TOP_OUT)/2_place.odb $(TOP_SDC) $(TOP_LATE_FILES) $(TOP_ROOT)/flow/top/cts.tcl,$(TOP_LAYOUT_SET),$(TOP_OUT)/2_place.odb))
 $(eval $(call top_stamp,groute,$(TOP_OUT)/3_cts.odb $(TOP_SDC) $(TOP_LATE_FILES) $(TOP_ROOT)/flow/top/groute.tcl,$(TOP_LAYOUT_SET),$(TOP_OUT)/3_cts.odb))
 $(eval $(call top_stamp,route,$(TOP_OUT)/4_groute.odb $(TOP_SDC) $(TOP_LATE_FILES) $(TOP_ROOT)/flow/top/route.tcl,$(TOP_LAYOUT_SET) $(TOP_ROUTE_THREADS),$(TOP_OUT)/4_groute.odb))
+$(eval $(call top_stamp,final,$(TOP_OUT)/5_route.odb $(TOP_SDC) $(TOP_LATE_FILES) $(TOP_ROOT)/flow/top/final.tcl,$(TOP_LAYOUT_SET),$(TOP_OUT)/5_route.odb))
 $(eval $(call top_stamp,place,$(TOP_OUT)/1_floorplan.odb $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_FLOW_FILES) $(TOP_ROOT)/flow/top/place.tcl $(TOP_ROOT)/flow/scripts/scan_chains.py,$(TOP_LAYOUT_SET),$(TOP_OUT)/1_floorplan.odb))
 
 # ------------------------------------------------------------------------------
@@ -147,9 +148,12 @@ $(TOP_OUT)/4_groute.odb: $(TOP_STAMPS)/groute.sum
 	$(TOP_ENV) $(TOP_CORNER_ENV) $(call run_pnr,$(TOP_ROOT)/flow/top/groute.tcl,$(TOP_LOGS)/groute.log)
 	@cat $(TOP_OUT)/reports/groute_summary.txt
 
-$(TOP_OUT)/final.def $(TOP_OUT)/6_final.odb $(TOP_OUT)/nilgai_rf.v $(TOP_OUT)/nilgai_rf.spef &: $(TOP_STAMPS)/route.sum
+$(TOP_OUT)/5_route.odb: $(TOP_STAMPS)/route.sum
 	$(TOP_ENV) $(TOP_CORNER_ENV) $(call run_pnr,$(TOP_ROOT)/flow/top/route.tcl,$(TOP_LOGS)/route.log)
-	@cat $(TOP_OUT)/reports/route_summary.txt
+
+$(TOP_OUT)/final.def $(TOP_OUT)/6_final.odb $(TOP_OUT)/nilgai_rf.v $(TOP_OUT)/nilgai_rf.spef &: $(TOP_STAMPS)/final.sum
+	$(TOP_ENV) $(TOP_CORNER_ENV) $(call run_pnr,$(TOP_ROOT)/flow/top/final.tcl,$(TOP_LOGS)/final.log)
+	@cat $(TOP_OUT)/reports/final_summary.txt
 
 # ------------------------------------------------------------------------------
 # Stream, views and picture
@@ -219,14 +223,15 @@ $(TOP_OUT)/floorplan_check.txt: $(TOP_OUT)/2_place.def $(TOP_ROOT)/flow/scripts/
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-gds top-views \
+.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-final top-gds top-views \
         top-picture top-signoff top-bumps top-check ci-top
 top-synth:     $(TOP_OUT)/synth.v
 top-floorplan: $(TOP_OUT)/1_floorplan.odb
 top-place:     $(TOP_OUT)/2_place.odb
 top-cts:       $(TOP_OUT)/3_cts.odb
 top-groute:    $(TOP_OUT)/4_groute.odb
-top-route:     $(TOP_OUT)/final.def
+top-route:     $(TOP_OUT)/5_route.odb
+top-final:     $(TOP_OUT)/final.def
 top-gds:       $(TOP_OUT)/final.gds
 top-views:     $(TOP_VIEW_LIBS) $(TOP_OUT)/nilgai_rf.lef $(TOP_OUT)/nilgai_rf.v $(TOP_OUT)/nilgai_rf.spef \
                $(TOP_OUT)/nilgai_rf_func.sdc $(TOP_OUT)/nilgai_rf_shift.sdc

@@ -9,13 +9,13 @@ import os
 import klayout.db as db
 import klayout.lay as lay
 
-# Upper metals of the top, M8 and M9 left out so the slices and the spine
-# stay visible under the supply mesh
+# Signal metals up to M6 and the cell outlines. M7 to M9 carry the supply
+# mesh, which would hide the slices and the spine.
 LAYERS = {
+    (20, 0): 0x9bbb59,
     (40, 0): 0x4f81bd,
-    (50, 0): 0x9bbb59,
+    (50, 0): 0x8064a2,
     (60, 0): 0xc0504d,
-    (70, 0): 0xf79646,
     (100, 0): 0x808080,
 }
 
@@ -40,7 +40,7 @@ def main():
         props.source = "%d/%d@1" % (layer, datatype)
         props.fill_color = color
         props.frame_color = color
-        props.dither_pattern = 1
+        props.dither_pattern = 1 if layer == 100 else 0
         view.insert_layer(view.end_layers(), props)
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")

@@ -18,8 +18,20 @@ set region_group [lindex [$block getGroups] 0]
 # Routing
 # ------------------------------------------------------------------------------
 
-# M8 and M9 carry only the supply mesh.
+# M8 and M9 carry only the supply mesh. The trunk keeps to its layers, the
+# nets of repairs since placement included.
 set_routing_layers -signal M2-M7 -clock M4-M7
+set trunk_nets {}
+dict for {inst member} [trunk_cells $block] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend trunk_nets [$net getName]
+    }
+  }
+}
+set_net_routing -reset [get_nets [lsort -unique $trunk_nets]]
+set_net_routing -layers $::env(TOP_TRUNK_LAYERS) [get_nets [lsort -unique $trunk_nets]]
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.2

@@ -1,9 +1,8 @@
 # ------------------------------------------------------------------------------
-# route.tcl    Detailed routing, fill and final database
+# route.tcl    Detailed routing of the top
 # ------------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/top/setup.tcl
-source $::env(FLOW_DIR)/top/report.tcl
 
 read_db $results/4_groute.odb
 set ::clock_tree_built 1
@@ -22,27 +21,4 @@ detailed_route -output_drc $reports/route_drc.rpt \
 set_thread_count $::env(TOP_THREADS)
 write_db $results/5_route.odb
 
-# ------------------------------------------------------------------------------
-# Fill
-# ------------------------------------------------------------------------------
-
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
-                  DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R
-                  FILLERxp5_ASAP7_75t_R}
-global_connect
-check_placement -verbose
-
-# ------------------------------------------------------------------------------
-# Final database
-# ------------------------------------------------------------------------------
-
-# Sign-off reads the DEF, written ahead of extraction.
-write_db      $results/6_final.odb
-write_def     $results/final.def
-write_verilog $results/nilgai_rf.v
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/nilgai_rf.spef
-read_spef $results/nilgai_rf.spef
-report_stage route
 puts "FLOW-DONE route"

@@ -1,0 +1,36 @@
+# ------------------------------------------------------------------------------
+# final.tcl    Fill, final database, netlist and parasitics
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/top/setup.tcl
+source $::env(FLOW_DIR)/top/report.tcl
+
+read_db $results/5_route.odb
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/top/timing.tcl
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+# Each threshold flavour's rows take fillers of their own flavour.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Final database
+# ------------------------------------------------------------------------------
+
+# Sign-off reads the DEF, written ahead of extraction.
+write_db      $results/6_final.odb
+write_def     $results/final.def
+write_verilog $results/nilgai_rf.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/nilgai_rf.spef
+read_spef $results/nilgai_rf.spef
+report_stage final
+puts "FLOW-DONE final"
