@@ -8,3 +8,7 @@ nilgai_rf-place-3a,nilgai_rf,place,-161.2,-9783.2,-13.8,,,3173.7,f1e7e4a,B=10; s
 nilgai_rf-place-3b,nilgai_rf,place,-182.6,-16662.6,-13.8,,,3540.6,f1e7e4a,top scan swap and eight chains of 3715 flops; placeholder slice timing; ideal clocks; stall +44.7 ps; grant broadcast -71.5 ps; slice-output repeaters pulled into the fence
 nilgai_rf-place-3c,nilgai_rf,place,-176.9,-7452.4,-8.9,,,3755.7,f1e7e4a,slice's own slow Liberty; slice-output repeaters out of the fence; repairs close reachable ends; ideal clocks; stall +22.6 ps; grant broadcast +30.8 ps; only the R0 bank computation fails
 nilgai_rf-place-3d,nilgai_rf,place,-122.3,-7040.8,-8.0,,,3624.0,f1e7e4a,fence at 35% density (115.8 um of spine); ideal clocks; stall +11.2 ps; grant broadcast -21.3 ps
+nilgai_rf-cts-1,nilgai_rf,cts,-306.9,-28596.1,-49.4,,,4023.6,74befe3,slice Liberty at slow and fast; tree balanced on the slice insertion delay plus one chain buffer; stall +16.6 ps; grant broadcast -14.8 ps; straight slice inputs hold -44.8 slow -49.4 fast; R0 bank computation fails
+nilgai_rf-groute-1,nilgai_rf,groute,-328.0,-82929.7,-67.0,1007 edges,,4061.7,74befe3,trunk held to M6-M7; grant broadcast -194.6 ps; stall +13.7 ps; detailed routing stopped at 86970 violations (M6 shorts at the fence edge)
+nilgai_rf-groute-2,nilgai_rf,groute,-335.0,-49058.0,-56.9,879 edges,,4204.1,74befe3,trunk on M4-M7; grant broadcast -137.0 ps; stall +8.0 ps; hold -56.9 slow -54.7 fast; overflow is over the adjusted capacity with free tracks
+nilgai_rf-route-1,nilgai_rf,final,-319.4,-34690.6,-77.0,0,0,4204.1,a427885,detailed route to 0 router violations in 17 min on 8 threads; extracted; fast setup +42.4 ps; fast hold -36.4 ps; stall +10.9 ps; grant broadcast -56.7 ps; 30050 cells; slice abstract opened at its pins; whole sign-off not run
