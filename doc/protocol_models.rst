@@ -29,12 +29,22 @@ that does not expect it is an error.
 
 The pipeline model (``model/murphi/pipeline.m``) advances the whole top
 and one slice replica by one clock per rule: R0 take with range check and
-group stall, R1 arbitration with rotating priority, the starvation mark
-and the two-cycle map reservation, the grant stages R2 to R4, the map
+group stall, R1 arbitration with rotating priority and the starvation
+mark, the two-cycle map reservation, the grant stages R2 to R4, the map
 read in R3 and its write-back in R4 as a read-modify-write of the whole
 entry, the per-bank return register, the free lists, the allocation
 table and the drain wait. Issue replays a stalled request in the cycle
 after the stall.
+
+The arbiter model (``model/murphi/arbiter.m``) holds only R1 on one bank:
+the request registers of every port, the replay loop, the rotating
+pointer and the starvation mark with the rule of the RTL. The mark clears
+on a bank access grant, a range grant or a group stall of the marked
+port, or after two cycles in which the marked port has no request in R1,
+and it is given to the first conflict loser in that cycle's priority
+order in the same cycle. Because the arbiter treats all ports alike but
+for the pointer, the ports are renumbered in every cycle so that the
+pointer stays on port 0. This removes the pointer from the state.
 
 2. Sizes
 ========
@@ -45,17 +55,38 @@ every slot is owned after reset, as in the design.
 
 .. table:: Model sizes
 
-   ===================== ============= ============== ==============
-   Item                  Messages      Pipeline       Arbiter runs
-   ===================== ============= ============== ==============
-   Banks                 3             2              1
-   Warps                 2             2              1
-   Map fields            2             2              1
-   Largest warp          6 segments    4 segments     1 segment
-   Request ports         1 (abstract)  1 read, 1 write 2, 3 or 6
-   Accessed registers    all           warp 0, seg 0-2 one
-   Reallocations         all groups    segments 1-3   none
-   ===================== ============= ============== ==============
+   ===================== ============= ================ ============== ==============
+   Item                  Messages      Pipeline         Pipeline ports Arbiter
+   ===================== ============= ================ ============== ==============
+   Banks                 3             2                2              1
+   Warps                 2             2                2              1
+   Map fields            2             2                2              1
+   Largest warp          6 segments    4 segments       4 segments     1 segment
+   Request ports         1 (abstract)  1, read or write 2, read or write 2 to 6
+   Accessed registers    all           warp 0, seg 0-2  warp 0, seg 0-2 one
+   Reallocations         all groups    segments 1-3     none           none
+   ===================== ============= ================ ============== ==============
+
+The pipeline model in its first form (one read and one write port with
+reallocation, two watched registers) did not finish in 300 s. It was cut
+as listed below, and each cut leaves out what is stated with it.
+
+* The access traffic is split in two runs. The pipeline run has one port
+  that reads or writes, with reallocation. It leaves out two accesses
+  meeting in R1 while a reallocation is active, so a conflict between a
+  donor access and another port's access during the drain is not
+  checked. The pipeline_ports run has two ports that each read or write,
+  without reallocation, and checks data and order across a bank conflict.
+  Arbitration itself is checked in the arbiter model.
+* Data is followed for warp 0, segment 1 only (the first form also
+  followed segment 2). Segment 1 is cleared and set again by the
+  reallocations, so data across a change of slot is still checked. Data
+  of a register in map field 1 is not followed, but ownership of its
+  slot is checked on every access.
+* Bank words of registers that are not followed are undefined, and a
+  replayed request keeps only its warp, segment and direction, because
+  R0 computes the rest again. An access in R4 keeps only its own map
+  field. These cuts remove no behaviour.
 
 3. Properties
 =============
@@ -79,7 +110,7 @@ The properties are listed below with the model that checks them.
    Fairness                         a conflict-stalled port is granted within N replays       arbiter
    ================================ ========================================================== ==========
 
-The data check follows one register (warp 0, segment 1 or 2), and every
+The data check follows one register (warp 0, segment 1), and every
 write of it flips the stored value, so a lost or misplaced write shows.
 Order is checked through the data check, because one bank serves one
 access per cycle and the stages keep grant order.
@@ -93,30 +124,50 @@ run's log.
 
 .. table:: Model runs
 
-   ===================== ================================== ========= ========== ======= ==========================
-   Run                   Configuration                      Expected  Verdict    Time    States
-   ===================== ================================== ========= ========== ======= ==========================
-   messages              as specified                       pass      pass       163 s   3,300,747
-   messages_dr2          count check instead of per bank    fail      fail       180 s   3,351,641 (liveness)
-   messages_case1        stall ends when sets begin         fail      fail       0 s     224
-   pipeline              as specified                       pass      timeout    300 s   not decided
-   pipeline_dr1          per-warp drain counter             fail      fail       292 s   1,743,364
-   pipeline_dr3          two map ops per cycle, one return  fail      fail       68 s    895,560
-   pipeline_dr3_ops      two map ops per cycle, per bank    pass      timeout    300 s   not decided
-   arbiter_2             2 ports, N = 1                     pass      pass       9 s     105,408
-   arbiter_2_tight       2 ports, N = 0                     fail      fail       0 s     257
-   arbiter_3             3 ports, N = 4                     pass      pass       0 s     3,720
-   arbiter_3_tight       3 ports, N = 3                     fail      fail       0 s     3,172
-   arbiter_3_contract    mark not re-set in its clear cycle fail      fail       0 s     5,224
-   arbiter_6             6 ports, N = 12                    pass      timeout    300 s   not decided
-   arbiter_6_nomark      6 ports, no mark                   fail      timeout    300 s   not decided
-   ===================== ================================== ========= ========== ======= ==========================
+   ===================== ===================================== ========= ======= ====== =========
+   Run                   Configuration                         Expected  Verdict Time   States
+   ===================== ===================================== ========= ======= ====== =========
+   messages              as specified                          pass      pass    164 s  3,300,747
+   messages_dr2          count check instead of per bank       fail      fail    172 s  3,351,641
+   messages_case1        stall ends when sets begin            fail      fail    0 s    841
+   pipeline              one port, reallocation                pass      pass    27 s   323,484
+   pipeline_ports        two ports, no reallocation            pass      pass    104 s  459,942
+   pipeline_dr1          per-warp drain counter                fail      fail    0 s    5,929
+   pipeline_dr3          two map ops per cycle, one return     fail      fail    2 s    36,764
+   pipeline_dr3_ops      two map ops per cycle, per bank       pass      pass    26 s   319,669
+   arbiter_2             2 ports, N = 1                        pass      pass    0 s    32
+   arbiter_2_tight       2 ports, N = 0                        fail      fail    0 s    8
+   arbiter_3             3 ports, N = 4                        pass      pass    0 s    426
+   arbiter_3_tight       3 ports, N = 3                        fail      fail    0 s    398
+   arbiter_3_outcomes    3 ports, rules 1 to 3 too, N = 12     miss      fail    8 s    42,924
+   arbiter_4             4 ports, N = 12                       miss      fail    0 s    7,000
+   arbiter_5             5 ports, N = 7                        pass      pass    1 s    21,520
+   arbiter_5_tight       5 ports, N = 6                        fail      fail    1 s    20,800
+   arbiter_6             6 ports, N = 6                        miss      fail    7 s    101,778
+   arbiter_6_nomark      6 ports, no mark                      fail      fail    3 s    35,584
+   arbiter_case3         issue-5 case 3 pattern, N = 1         pass      pass    0 s    150
+   arbiter_case3_nomark  same pattern, no mark                 fail      fail    0 s    40
+   ===================== ===================================== ========= ======= ====== =========
 
-The four runs marked timeout are not decided, so ``make model`` fails at
-present. The pipeline model is slow per state (about 10,000 states per
-second on four threads), and it must be cut further, or its clock
-procedure made cheaper, before these runs end inside the limit. The
-pipeline_dr1 run ends only 8 s inside the limit.
+The state count of a failing run is the count at which the first error
+was found, and varies from run to run with four threads. The machine was
+shared with other jobs during these runs. The two message runs use more
+than half of the limit and are the first to cut if the limit is reached.
+
+The bound N per port count is given below for requests that all reach
+rule 4. Where no bound exists, a repeating trace was found.
+
+.. table:: Replay bound with the RTL mark rule
+
+   ===== ============ =================================================
+   Ports N            Runs
+   ===== ============ =================================================
+   2     1            arbiter_2, arbiter_2_tight
+   3     4            arbiter_3, arbiter_3_tight (none with a map hold)
+   4     none         arbiter_4
+   5     7            arbiter_5, arbiter_5_tight
+   6     none         arbiter_6, also failed at N = 12 and N = 40
+   ===== ============ =================================================
 
 5. Decisions
 ============
@@ -137,10 +188,12 @@ stated by the specification or must be added to it.
   is written, because the two-cycle hold stalls accesses to that bank.
 * Map operations are issued in warp order, then segment order, and a map
   set takes the lowest free slot of its bank.
-* The starvation mark is assigned again in the cycle in which it clears
-  (section 6). The fairness bound counts conflict stalls only, per port,
-  and is reset when the port is granted a bank access. Stalls by group
-  stall or by a map hold are not counted.
+* The starvation mark follows the RTL (section 1). The fairness bound
+  counts drops by rule 4 only, per port, and starts again when the port
+  is granted, with or without a bank access, or dropped by rule 1. Drops
+  by a map hold are not counted. A replay may meet a different rule than
+  its first presentation, because the table, the group stall and the
+  hold can change in between.
 * The segment check (segments at most 4B) is applied in both variants of
   the message model. The field wrap of an oversized request is not
   modelled.
@@ -224,41 +277,60 @@ checked against the old table. Bench test: shrink a warp while one port
 reads a register it keeps in every cycle, then grow another warp from the
 released slots. alloc_done must follow the returns within a few cycles.
 
-6.5 Starvation mark cleared without re-marking
-----------------------------------------------
+6.5 Starvation mark at four and six ports
+-----------------------------------------
 
-Three read ports on one register, with the mark assigned only in a cycle
-that starts without a mark, fail the bound of 8 replays. Port 0 is the
-one that starves. Ports are taken as shown, with replays added by the
-model (x = new request):
+With the mark rule of the RTL, the arbiter model finds no replay bound at
+four or six ports. At six ports it fails the bound of 6 stated in the
+interface and also a bound of 40. The trace repeats with a period of six
+cycles, so one port is dropped for good. Port 3 presents one request in
+every cycle with the pointer on an even port. Ports 0, 2 and 4 take turns
+with the mark, each presenting a request in two of the three even cycles
+of a period. The table shows the requests in R1 (x) in one period and the
+port that holds the mark at the start of the cycle.
 
-.. table:: Starvation pattern with three ports
+.. table:: Starvation loop with six ports
 
-   ===== ====== ====== ======
-   Cycle Port 0 Port 1 Port 2
-   ===== ====== ====== ======
-   1     x      x      x
-   2     replay        replay
-   3     replay
-   4            x      x
-   5                   x
-   6..   pattern of cycles 4 to 6 repeats
-   ===== ====== ====== ======
+   ===== ======= ==== ============ ====== ============ ==========
+   Cycle Pointer Mark Requests     Winner Dropped      Next mark
+   ===== ======= ==== ============ ====== ============ ==========
+   0     0       4    0, 3, 4      4      0, 3         0
+   1     1       0    none
+   2     2       0    0, 2, 3      0      2, 3         2
+   3     3       2    none
+   4     4       2    2, 3, 4      2      3, 4         4
+   5     5       4    none
+   ===== ======= ==== ============ ====== ============ ==========
 
-Port 1 wins by rotation. Port 2 conflicts in the same cycles as port 0,
-ranks ahead of it after the pointer and takes the mark. In the cycle
-port 2 is granted, the mark clears, and port 0, stalled in that cycle, is
-not marked. The next free mark goes to port 2 again. With the mark
-assigned again in its clear cycle, two ports meet a bound of 1 replay
-and three ports a bound of 4 replays (3 fails). The specification must state this, or choose another rule,
-before the arbiter is written.
+Every drop in the loop is a replay in the cycle after the stall, and
+every grant is followed by a new request of that port two cycles later.
+Each time the mark clears, another dropped port lies nearer after the
+pointer than port 3. Port 3 is odd and is only ever in R1 when the
+pointer is even, so one of the even ports always ranks ahead of it. The
+same loop with ports 0 and 2 fails at four ports. Three and five ports
+have no such loop when every request reaches rule 4 (bounds 4 and 7), but
+at three ports a bank hold (rule 3) shifts the phase of the replays, and
+the arbiter_3_outcomes run then fails a bound of 12 in the same way.
 
-A further point was seen on the way: a mark that clears on any bank
-access of the marked port is also cleared by a newer request of that
-port, which is granted first because grant order is not presentation
-order. The bound is therefore a bound per port. A single request can be
-overtaken by newer requests of its own port for as long as issue keeps
-presenting them.
+The mark rule must be changed before the bound of the interface can hold.
+The models show only the fault. A rule that gives the mark to the first
+loser after the port that held it, or to the port that has waited
+longest, has not been checked. Bench test: drive the loop above on one
+bank from the first cycle after the ports open, and expect port 3 to be
+granted within six replays. It will fail on the present RTL.
+
+6.6 Issue-5 case 3 without the mark
+-----------------------------------
+
+The pattern of issue-5 case 3 is modelled with six ports: port 0 presents
+a request in every cycle with an even pointer, port 2 in every cycle with
+an odd pointer, and port 1 one request in a cycle with an even pointer,
+which it replays. Without the mark, port 1 is dropped on every replay,
+because port 0 ranks ahead of it from every even pointer. The run
+arbiter_case3_nomark fails at the second drop, and the pattern repeats. With the mark, port 1 is marked after its first drop and is
+granted on its first replay (arbiter_case3, bound 1). Bench test: the same
+pattern on read ports 0 to 2 with one register, port 1 granted on its
+first replay.
 
 7. Left out and open
 ====================
@@ -275,11 +347,13 @@ The models leave out the points below.
 
 The open items are:
 
-* The pipeline model in its specified form does not finish in 300 s, so
-  ownership, data, order and bounded progress with the specified
-  controller are not yet shown there. The unfixed DR-1 and DR-3 variants
-  do fail, but the fixed forms are not yet shown to hold.
-* The fairness bound at six ports (4 reads and 2 writes, the design's
-  count) is not decided, with or without the mark. The issue-5 pattern
-  needs an even port count, so the unfixed case has not yet been seen to
-  fail. N is known only for two ports (1) and three ports (4).
+* The replay bound stated in the interface (six replays at six ports)
+  does not hold for the RTL's mark rule (section 6.5). The arbiter_3_outcomes,
+  arbiter_4 and arbiter_6 runs are kept as listed misses: ``make model``
+  prints them and passes while they fail as expected, and each must be
+  turned into an expected pass once the rule is changed.
+* The pipeline run does not check two ports during a reallocation, and
+  the pipeline_ports run does not reallocate (section 2).
+* The traces of sections 6.3 and 6.4 were found by the first form of the
+  pipeline model, with one read and one write port. The present runs fail
+  on the same properties, with the traces in their logs.

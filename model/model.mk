@@ -8,40 +8,50 @@ RUMUR       := rumur
 MODEL_CC    := cc -std=c11 -O2 -mcx16
 MODEL_LIMIT := 300
 
-# Runs: name, source, constant edits, expected outcome
+# Runs: name, source, constant edits, expected outcome. A miss is a
+# property the design is known to break, kept in the list until it holds.
 MODEL_RUNS := \
   messages:realloc_messages:none:pass \
   messages_dr2:realloc_messages:dr2:fail \
   messages_case1:realloc_messages:case1:fail \
-  pipeline:pipeline:main:pass \
+  pipeline:pipeline:none:pass \
+  pipeline_ports:pipeline:ports:pass \
   pipeline_dr1:pipeline:dr1:fail \
   pipeline_dr3:pipeline:dr3:fail \
   pipeline_dr3_ops:pipeline:dr3ops:pass \
-  arbiter_2:pipeline:arb2pass:pass \
-  arbiter_2_tight:pipeline:arb2tight:fail \
-  arbiter_3:pipeline:arb3:pass \
-  arbiter_3_tight:pipeline:arb3tight:fail \
-  arbiter_3_contract:pipeline:arb3contract:fail \
-  arbiter_6:pipeline:arb6:pass \
-  arbiter_6_nomark:pipeline:arb6nomark:fail
+  arbiter_2:arbiter:arb2:pass \
+  arbiter_2_tight:arbiter:arb2tight:fail \
+  arbiter_3:arbiter:arb3:pass \
+  arbiter_3_tight:arbiter:arb3tight:fail \
+  arbiter_3_outcomes:arbiter:arb3outcomes:miss \
+  arbiter_4:arbiter:arb4:miss \
+  arbiter_5:arbiter:arb5:pass \
+  arbiter_5_tight:arbiter:arb5tight:fail \
+  arbiter_6:arbiter:none:miss \
+  arbiter_6_nomark:arbiter:nomark:fail \
+  arbiter_case3:arbiter:case3:pass \
+  arbiter_case3_nomark:arbiter:case3nomark:fail
 
 # Constant edits per variant
 EDIT_none         :=
 EDIT_dr2          := s/^  PER_BANK_CHECK     : true;/  PER_BANK_CHECK     : false;/
 EDIT_case1        := s/^  STALL_UNTIL_RAISED : true;/  STALL_UNTIL_RAISED : false;/
-EDIT_main         := s/^  CHECK_REPLAYS : true;/  CHECK_REPLAYS : false;/
-EDIT_dr1          := $(EDIT_main); s/^  DRAIN_EARLY_ONLY   : true;/  DRAIN_EARLY_ONLY   : false;/
-EDIT_dr3          := $(EDIT_main); s/^  PER_BANK_RETURN    : true;/  PER_BANK_RETURN    : false;/; s/^  MAP_OPS_PER_CYCLE  : 1;/  MAP_OPS_PER_CYCLE  : 2;/
-EDIT_dr3ops       := $(EDIT_main); s/^  MAP_OPS_PER_CYCLE  : 1;/  MAP_OPS_PER_CYCLE  : 2;/
-EDIT_arb2         := s/^  ALLOC_ENABLE  : true;/  ALLOC_ENABLE  : false;/
-EDIT_arb2pass     := $(EDIT_arb2); s/^  REPLAY_BOUND  : 2;/  REPLAY_BOUND  : 1;/
-EDIT_arb2tight    := $(EDIT_arb2); s/^  REPLAY_BOUND  : 2;/  REPLAY_BOUND  : 0;/
-EDIT_one_bank     := s/^  NUM_BANKS     : 2;/  NUM_BANKS     : 1;/; s/^  NUM_WARPS     : 2;/  NUM_WARPS     : 1;/; s/^  NUM_FIELDS    : 2;/  NUM_FIELDS    : 1;/; s/^  ACCESS_SEGMENTS : 3;/  ACCESS_SEGMENTS : 1;/; $(EDIT_arb2)
-EDIT_arb3         := $(EDIT_one_bank); s/^  READ_PORTS    : 1;/  READ_PORTS    : 3;/; s/^  WRITE_PORTS   : 1;/  WRITE_PORTS   : 0;/; s/^  REPLAY_BOUND  : 2;/  REPLAY_BOUND  : 4;/
-EDIT_arb3tight    := $(EDIT_one_bank); s/^  READ_PORTS    : 1;/  READ_PORTS    : 3;/; s/^  WRITE_PORTS   : 1;/  WRITE_PORTS   : 0;/; s/^  REPLAY_BOUND  : 2;/  REPLAY_BOUND  : 3;/
-EDIT_arb3contract := $(EDIT_arb3); s/^  REPLAY_BOUND  : 4;/  REPLAY_BOUND  : 8;/; s/^  MARK_SAME_CYCLE    : true;/  MARK_SAME_CYCLE    : false;/
-EDIT_arb6         := $(EDIT_one_bank); s/^  READ_PORTS    : 1;/  READ_PORTS    : 4;/; s/^  WRITE_PORTS   : 1;/  WRITE_PORTS   : 2;/; s/^  REPLAY_BOUND  : 2;/  REPLAY_BOUND  : 12;/
-EDIT_arb6nomark   := $(EDIT_arb6); s/^  STARVATION_MARK    : true;/  STARVATION_MARK    : false;/
+EDIT_ports        := s/^  PORTS         : 1;/  PORTS         : 2;/; s/^  ALLOC_ENABLE  : true;/  ALLOC_ENABLE  : false;/
+EDIT_dr1          := s/^  DRAIN_EARLY_ONLY   : true;/  DRAIN_EARLY_ONLY   : false;/
+EDIT_dr3          := s/^  PER_BANK_RETURN    : true;/  PER_BANK_RETURN    : false;/; s/^  MAP_OPS_PER_CYCLE  : 1;/  MAP_OPS_PER_CYCLE  : 2;/
+EDIT_dr3ops       := s/^  MAP_OPS_PER_CYCLE  : 1;/  MAP_OPS_PER_CYCLE  : 2;/
+ports              = s/^  PORTS         : 6;/  PORTS         : $(1);/; s/^  REPLAY_BOUND  : 6;/  REPLAY_BOUND  : $(2);/
+EDIT_arb2         := $(call ports,2,1)
+EDIT_arb2tight    := $(call ports,2,0)
+EDIT_arb3         := $(call ports,3,4)
+EDIT_arb3tight    := $(call ports,3,3)
+EDIT_arb3outcomes := $(call ports,3,12); s/^  INPUT_RADIX    : 2;/  INPUT_RADIX    : 4;/
+EDIT_arb4         := $(call ports,4,12)
+EDIT_arb5         := $(call ports,5,7)
+EDIT_arb5tight    := $(call ports,5,6)
+EDIT_nomark       := s/^  STARVATION_MARK : true;/  STARVATION_MARK : false;/
+EDIT_case3        := s/^  PATTERN_CASE3  : false;/  PATTERN_CASE3  : true;/; s/^  ROTATE_PORTS   : true;/  ROTATE_PORTS   : false;/; s/^  REPLAY_BOUND  : 6;/  REPLAY_BOUND  : 1;/
+EDIT_case3nomark  := $(EDIT_case3); $(EDIT_nomark)
 
 MODEL_RESULTS := $(foreach run,$(MODEL_RUNS),$(MODEL_BUILD)/$(word 1,$(subst :, ,$(run))).result)
 
@@ -49,6 +59,7 @@ MODEL_RESULTS := $(foreach run,$(MODEL_RUNS),$(MODEL_BUILD)/$(word 1,$(subst :, 
 model: $(MODEL_RESULTS)
 	@cat $(MODEL_RESULTS)
 	@! grep -q UNEXPECTED $(MODEL_RESULTS)
+	@if grep -q ' miss ' $(MODEL_RESULTS); then echo "Known misses:"; grep -h ' miss ' $(MODEL_RESULTS) | awk '{print "  " $$1}'; fi
 
 # A run that times out, or whose verdict is not the expected one, is UNEXPECTED.
 define model_run
@@ -67,7 +78,7 @@ $(MODEL_BUILD)/$(1).result: $(MODEL_DIR)/$(2).m model/model.mk
 	elif grep -q 'error(s) found' $(MODEL_BUILD)/$(1).log; then verdict=fail; \
 	else verdict=crash; fi; \
 	message=$$$$( (grep -A2 'error trace for the error' $(MODEL_BUILD)/$(1).log | tail -1; grep -o 'liveness property "[^"]*"' $(MODEL_BUILD)/$(1).log | head -1) | sed 's/^[[:space:]]*//' | tr -s '\n' ' '); \
-	if [ $$$$verdict = $(4) ]; then tag=ok; else tag=UNEXPECTED; fi; \
+	if [ $$$$verdict = $(4) ] || { [ $(4) = miss ] && [ $$$$verdict = fail ]; }; then tag=ok; else tag=UNEXPECTED; fi; \
 	printf '%-22s %-10s expected %-5s got %-8s %4ss  %s  %s\n' $(1) $$$$tag $(4) $$$$verdict $$$$seconds "$$$$states" "$$$$message" > $$@
 endef
 

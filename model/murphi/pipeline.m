@@ -8,25 +8,20 @@ const
   NUM_WARPS     : 2;
   NUM_FIELDS    : 2;
   MAX_SEGMENTS  : NUM_FIELDS * NUM_BANKS;
-  READ_PORTS    : 1;
-  WRITE_PORTS   : 1;
-  PORTS         : READ_PORTS + WRITE_PORTS;
+  PORTS         : 1;
   ACCESS_SEGMENTS : 3;
   ALLOC_ENABLE  : true;
   ALLOC_LOW     : 1;
   ALLOC_HIGH    : 3;
+  WATCH_SEGMENT : 1;
 
--- Bounds under check
-  CHECK_REPLAYS : true;
-  REPLAY_BOUND  : 2;
+-- Bound under check
   STILL_BOUND   : 8;
 
 -- Review fixes
   DRAIN_EARLY_ONLY   : true;
   PER_BANK_RETURN    : true;
   MAP_OPS_PER_CYCLE  : 1;
-  STARVATION_MARK    : true;
-  MARK_SAME_CYCLE    : true;
 
 type
   bank_t    : 0..NUM_BANKS-1;
@@ -36,10 +31,8 @@ type
   segment_t : 0..MAX_SEGMENTS-1;
   count_t   : 0..MAX_SEGMENTS;
   port_t    : 0..PORTS-1;
-  pointer_t : 0..PORTS;
-  replays_t : 0..REPLAY_BOUND;
   value_t   : 0..1;
-  choice_t  : 0..ACCESS_SEGMENTS;
+  choice_t  : 0..2*ACCESS_SEGMENTS;
   alloc_t   : 0..3*(MAX_SEGMENTS+1);
 
   field_entry_t : record
@@ -58,6 +51,7 @@ type
     group_stall : boolean;
     grown       : boolean;
     early       : boolean;
+    write       : boolean;
   end;
 
   grant_t : record
@@ -107,8 +101,7 @@ var
   pointer     : port_t;
   mark_valid  : boolean;
   mark        : port_t;
-  observed    : port_t;
-  waits       : replays_t;
+  mark_idle_q : boolean;
   held        : array [bank_t] of boolean;
 
   -- grant pipeline per bank: R2, R3, R4
@@ -156,11 +149,6 @@ end;
 function watched(w : warp_t; s : segment_t) : boolean;
 begin
   return w = watch_warp & s = watch_segment;
-end;
-
-function is_read(p : port_t) : boolean;
-begin
-  return p < READ_PORTS;
 end;
 
 -- Rotating priority: rank 0 is the pointer itself
@@ -218,6 +206,7 @@ begin
   undefine r.group_stall;
   undefine r.grown;
   undefine r.early;
+  undefine r.write;
 end;
 
 procedure empty_grant(var g : grant_t);
@@ -248,18 +237,10 @@ begin
 end;
 
 -- Reset and default allocation
-ruleset ss : 1..2; op : port_t do
 startstate "reset"
 begin
-  if CHECK_REPLAYS then
-    observed := op;
-    waits := 0;
-  else
-    undefine observed;
-    undefine waits;
-  end;
   watch_warp := 0;
-  watch_segment := ss % MAX_SEGMENTS;
+  watch_segment := WATCH_SEGMENT;
   undefine expected;
   for w : warp_t do
     table[w] := NUM_BANKS;
@@ -282,7 +263,7 @@ begin
     end;
     for x : slot_t do
       free_slots[b][x] := false;
-      memory[b][x] := 0;
+      undefine memory[b][x];
       owner[b][x].valid := true;
       owner[b][x].warp := x;
       owner[b][x].segment := (b + NUM_BANKS - x) % NUM_BANKS;
@@ -300,9 +281,9 @@ begin
   pointer := 0;
   mark_valid := false;
   undefine mark;
+  mark_idle_q := false;
   done := false;
   go_idle();
-end;
 end;
 
 -- One clock cycle
@@ -329,7 +310,9 @@ var
   s                   : segment_t;
   g                   : grant_t;
   r                   : request_t;
-  mark_cleared        : boolean;
+  resolved            : array [port_t] of boolean;
+  mark_idle           : boolean;
+  keep                : boolean;
   issued              : 0..2;
   first, count, segments : 0..MAX_SEGMENTS+1;
   need, release, free_count : array [bank_t] of 0..NUM_WARPS*NUM_FIELDS;
@@ -359,7 +342,11 @@ begin
           error "access through another warp's slot";
         end;
         if g.op = OP_WRITE then
-          memory[bb][g.entry[f].slot] := g.value;
+          if watched(g.warp, g.segment) then
+            memory[bb][g.entry[f].slot] := g.value;
+          else
+            undefine memory[bb][g.entry[f].slot];
+          end;
         elsif !isundefined(g.expect) then
           if memory[bb][g.entry[f].slot] != g.expect then
             error "read did not see the last write granted before it";
@@ -396,6 +383,12 @@ begin
           next_returns[0].bank := bb;
           next_returns[0].slot := g.entry[f].slot;
         end;
+        -- a write granted before the lowering may land after it, so the
+        -- register is forgotten only when its slot goes
+        undefine memory[bb][g.entry[f].slot];
+        if watched(g.warp, g.segment) then
+          undefine expected;
+        end;
         owner[bb][g.entry[f].slot].valid := false;
         undefine owner[bb][g.entry[f].slot].warp;
         undefine owner[bb][g.entry[f].slot].segment;
@@ -413,6 +406,13 @@ begin
     if stage3[bb].valid then
       next4[bb].entry := map[bb][stage3[bb].warp];
       map_read[bb] := true;
+      if stage3[bb].op = OP_READ | stage3[bb].op = OP_WRITE then
+        for ff : field_t do
+          if ff != field_of(stage3[bb].segment) then
+            undefine next4[bb].entry[ff];
+          end;
+        end;
+      end;
     end;
     next3[bb] := stage2[bb];
     if map_read[bb] & map_write[bb] then
@@ -504,18 +504,27 @@ begin
     contend[p] := false;
     conflict[p] := false;
     granted[p] := false;
+    resolved[p] := false;
     empty_request(next_replay[p]);
     r := r0[p];
     if r.valid then
       request_bank[p] := bank_of(r.warp, r.segment);
       if r.group_stall then
-        next_replay[p] := r;
+        resolved[p] := true;
+        next_replay[p].valid := true;
+        next_replay[p].warp := r.warp;
+        next_replay[p].segment := r.segment;
+        next_replay[p].write := r.write;
       elsif !r.range_ok then
+        resolved[p] := true;
         if r.grown then
           error "access to a growing segment dropped without a stall";
         end;
       elsif held[request_bank[p]] | map_grant[request_bank[p]] then
-        next_replay[p] := r;
+        next_replay[p].valid := true;
+        next_replay[p].warp := r.warp;
+        next_replay[p].segment := r.segment;
+        next_replay[p].write := r.write;
       else
         contend[p] := true;
       end;
@@ -527,7 +536,7 @@ begin
   for bb : bank_t do
     winner_found := false;
     undefine winner;
-    if STARVATION_MARK & mark_valid then
+    if mark_valid then
       if contend[mark] & request_bank[mark] = bb then
         winner_found := true;
         winner := mark;
@@ -561,7 +570,7 @@ begin
       next2[b].warp := r.warp;
       next2[b].segment := r.segment;
       next2[b].early := r.early;
-      if is_read(p) then
+      if !r.write then
         next2[b].op := OP_READ;
         if !watched(r.warp, r.segment) | isundefined(expected) then
           undefine next2[b].expect;
@@ -584,28 +593,27 @@ begin
       if !DRAIN_EARLY_ONLY then
         drain[r.warp] := drain[r.warp] + 1;
       end;
-      if CHECK_REPLAYS & p = observed then
-        waits := 0;
-      end;
+      resolved[p] := true;
     elsif conflict[p] then
-      next_replay[p] := r;
-      if CHECK_REPLAYS & p = observed then
-        if waits = REPLAY_BOUND then
-          error "conflict-stalled port not granted within the replay bound";
-        end;
-        waits := waits + 1;
-      end;
+      next_replay[p].valid := true;
+      next_replay[p].warp := r.warp;
+      next_replay[p].segment := r.segment;
+      next_replay[p].write := r.write;
     end;
   end;
 
-  -- Starvation mark
-  mark_cleared := false;
-  if mark_valid & granted[mark] then
+  -- Starvation mark, given out again in the cycle it clears
+  if mark_valid then
+    mark_idle := !r0[mark].valid;
+    keep := !resolved[mark] & !(mark_idle & mark_idle_q);
+  else
+    mark_idle := false;
+    keep := false;
+  end;
+  mark_idle_q := mark_valid & mark_idle;
+  if !keep then
     mark_valid := false;
     undefine mark;
-    mark_cleared := true;
-  end;
-  if STARVATION_MARK & !mark_valid & (MARK_SAME_CYCLE | !mark_cleared) then
     for k : port_t do
       for p : port_t do
         if !mark_valid & rank(p, pointer) = k & conflict[p] then
@@ -630,7 +638,8 @@ begin
     elsif choice[p] != 0 then
       next_r0[p].valid := true;
       next_r0[p].warp := 0;
-      next_r0[p].segment := choice[p] - 1;
+      next_r0[p].segment := (choice[p] - 1) % ACCESS_SEGMENTS;
+      next_r0[p].write := choice[p] > ACCESS_SEGMENTS;
     end;
     if next_r0[p].valid then
       w := next_r0[p].warp;
@@ -784,11 +793,12 @@ begin
   replay := next_replay;
 end;
 
--- Inputs with two ports and reallocation
+-- Inputs: every port may read or write, two ports only without
+-- reallocation
 ruleset c0 : choice_t; c1 : choice_t; a : alloc_t do
 rule "cycle"
-  PORTS = 2 &
-  (c0 = 0 | !replay[0].valid) & (c1 = 0 | !replay[PORTS-1].valid) &
+  (c0 = 0 | !replay[0].valid) &
+  (c1 = 0 | (PORTS = 2 & !replay[PORTS-1].valid)) &
   (a = 0 | (ALLOC_ENABLE & step = STEP_IDLE & !done &
              (a - 1) % (MAX_SEGMENTS + 1) >= ALLOC_LOW & (a - 1) % (MAX_SEGMENTS + 1) <= ALLOC_HIGH))
 ==>
@@ -796,35 +806,10 @@ var
   choice : array [port_t] of choice_t;
 begin
   choice[0] := c0;
-  choice[PORTS-1] := c1;
+  if PORTS = 2 then
+    choice[PORTS-1] := c1;
+  end;
   clock(choice, a);
-end;
-end;
-
--- Inputs with three to six ports on one register
-ruleset c0 : 0..1; c1 : 0..1; c2 : 0..1; c3 : 0..1; c4 : 0..1; c5 : 0..1 do
-rule "cycle, one register"
-  PORTS > 2 &
-  (c0 = 0 | !replay[0].valid) & (c1 = 0 | !replay[1 % PORTS].valid) &
-  (c2 = 0 | !replay[2 % PORTS].valid) & (c3 = 0 | (3 < PORTS & !replay[3 % PORTS].valid)) &
-  (c4 = 0 | (4 < PORTS & !replay[4 % PORTS].valid)) & (c5 = 0 | (5 < PORTS & !replay[5 % PORTS].valid))
-==>
-var
-  choice : array [port_t] of choice_t;
-begin
-  choice[0] := c0;
-  choice[1 % PORTS] := c1;
-  choice[2 % PORTS] := c2;
-  if 3 < PORTS then
-    choice[3 % PORTS] := c3;
-  end;
-  if 4 < PORTS then
-    choice[4 % PORTS] := c4;
-  end;
-  if 5 < PORTS then
-    choice[5 % PORTS] := c5;
-  end;
-  clock(choice, 0);
 end;
 end;
 
