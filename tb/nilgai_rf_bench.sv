@@ -94,6 +94,7 @@ module nilgai_rf_bench
   real      period_ns;
   real      watchdog_us;
   rf_ref_model model;
+  rf_arbiter_model arbiter;
 
   // ================================================================
   // Error accounting
@@ -234,7 +235,10 @@ module nilgai_rf_bench
     bit     held;
     bit     must_stall;
     int     hold_stalls;
+    int     conflict_stalls;
     bit     dropped;
+    bit     abandon;
+    int     pause;
   } request_t;
 
   typedef struct {
@@ -245,6 +249,7 @@ module nilgai_rf_bench
 
   request_t requests [$];
   int       last_id [PORTS];
+  int       resume_tick [PORTS];
   int       in_r1 [PORTS];
   recent_write_t recent_writes [$];
 
@@ -271,7 +276,10 @@ module nilgai_rf_bench
     r.held       = 0;
     r.must_stall = 0;
     r.hold_stalls = 0;
+    r.conflict_stalls = 0;
     r.dropped    = 0;
+    r.abandon    = 0;
+    r.pause      = 0;
     requests.push_back(r);
     ring_push_back(port, requests.size() - 1);
     last_id[port] = requests.size() - 1;
@@ -280,13 +288,13 @@ module nilgai_rf_bench
 
   // A port that keeps presenting its dropped request and nothing else
   function automatic bit port_free(int port);
-    return queued(port) == 0 && in_r1[port] < 0 &&
+    return queued(port) == 0 && in_r1[port] < 0 && tick >= resume_tick[port] &&
            (last_id[port] < 0 || request_done(last_id[port]));
   endfunction
 
-  // Replays after drops by conflict alone
+  // Replays after drops by conflict since the last group drop
   function automatic int replays(int id);
-    return requests[id].presented - 1 - requests[id].hold_stalls;
+    return requests[id].conflict_stalls;
   endfunction
 
   function automatic bit request_done(int id);
@@ -436,6 +444,8 @@ module nilgai_rf_bench
     alloc_state = 0;
     hold_until = -1;
     bg_on = 0;
+    for (int p = 0; p < PORTS; p++)
+      resume_tick[p] = 0;
   endfunction
 
   // ================================================================
@@ -513,6 +523,8 @@ module nilgai_rf_bench
         forget_recent_writes();
         flush_engine();
         model.core_reset();
+        if (arbiter != null)
+          arbiter.restart();
         drive_idle_ports();
       end
       reset_ticks++;
@@ -711,6 +723,8 @@ module nilgai_rf_bench
       end
     end
 
+    check_arbitration(hold_window);
+
     for (int p = 0; p < PORTS; p++) begin
       id = in_r1[p];
       if (id < 0)
@@ -722,11 +736,60 @@ module nilgai_rf_bench
         requests[id].stalls++;
         stalls_seen++;
         bank = model.bank_of(requests[id].warp, requests[id].reg_index);
-        if (requests[id].held || (hold_window && model.map_ops[bank] != 0))
+        if (requests[id].must_stall) begin
           requests[id].hold_stalls++;
+          requests[id].conflict_stalls = 0;
+        end else if (hold_window && model.map_ops[bank] != 0) begin
+          requests[id].hold_stalls++;
+        end else begin
+          requests[id].conflict_stalls++;
+        end
         continue;
       end
       grant(id);
+    end
+  endfunction
+
+  // Every stall and grant against the rotating priority and the mark.
+  // A rule the bench cannot know (a bank hold during a reallocation, a
+  // donor's lost segment) is left open and both outcomes are followed.
+  int arbitration_errors;
+
+  function automatic void check_arbitration(bit hold_window);
+    bit valid [ARB_PORTS];
+    int options [ARB_PORTS];
+    int bank [ARB_PORTS];
+    int id;
+    string text;
+
+    for (int p = 0; p < PORTS; p++) begin
+      id = in_r1[p];
+      valid[p] = id >= 0;
+      options[p] = 0;
+      bank[p] = 0;
+      if (id < 0)
+        continue;
+      bank[p] = model.bank_of(requests[id].warp, requests[id].reg_index);
+      if (requests[id].must_stall) begin
+        options[p] = 1 << KIND_GROUP;
+      end else if (requests[id].range == RANGE_OUT) begin
+        options[p] = 1 << KIND_RANGE;
+      end else begin
+        options[p] = 1 << KIND_CONTEND;
+        if (requests[id].range == RANGE_EITHER)
+          options[p] |= 1 << KIND_RANGE;
+        if (hold_window && model.map_ops[bank[p]] != 0)
+          options[p] |= 1 << KIND_HELD;
+      end
+    end
+
+    if (!arbiter.step(valid, options, bank, stall_now)) begin
+      arbitration_errors++;
+      text = "";
+      for (int p = 0; p < PORTS; p++)
+        if (valid[p])
+          text = {text, $sformatf(" port %0d bank %0d rules %b stall %b;", p, bank[p], 4'(options[p]), stall_now[p])};
+      bench_error({"arbitration differs from the rotating priority and mark:", text});
     end
   endfunction
 
@@ -818,22 +881,21 @@ module nilgai_rf_bench
   // ------------------------------------------------------------
   // Drive, cycle R0
   // ------------------------------------------------------------
-  // Outcome expected of a request taken in this cycle. Growers are dropped
-  // between the take and alloc_done of their request; in those two cycles
-  // themselves either outcome is allowed, as for a donor's lost segment.
+  // Outcome expected of a request taken in this cycle. Every warp of the
+  // group is dropped in the take cycle of a reallocation, and growers from
+  // then until alloc_done. From the alloc_done cycle on the new allocation
+  // serves every warp.
   function automatic void take(int id, bit after_take);
     int warp = requests[id].warp;
-    int segment = requests[id].reg_index >> 2;
-    bit done_now = alloc_done_tick == tick && alloc_state == 0;
+    bit take_cycle = alloc_state == 2 && alloc_take_tick == tick;
+    bit in_group = warp >= alloc_now.first && warp < alloc_now.first + alloc_now.count;
     requests[id].take_tick = tick;
     if (verbose)
       $display("TRACE %0d take port %0d warp %0d reg %0d id %0d", tick, requests[id].port, warp,
                requests[id].reg_index, id);
     requests[id].range = model.range_of(warp, requests[id].reg_index, after_take);
-    requests[id].held = grower_mask[warp] && (alloc_state == 2 || done_now);
-    requests[id].must_stall = grower_mask[warp] && after_take;
-    if (done_now && donor_mask[warp] && segment >= model.segments[warp] && segment < old_segments[warp])
-      requests[id].range = RANGE_EITHER;
+    requests[id].must_stall = (take_cycle && in_group) || (grower_mask[warp] && after_take);
+    requests[id].held = requests[id].must_stall;
   endfunction
 
   function automatic void drive_inputs();
@@ -841,8 +903,13 @@ module nilgai_rf_bench
     int id;
     bit after_take;
 
-    for (int p = 0; p < PORTS; p++)
+    for (int p = 0; p < PORTS; p++) begin
       stalled[p] = (in_r1[p] >= 0 && stall_now[p] && armed) ? in_r1[p] : -1;
+      if (stalled[p] >= 0 && requests[stalled[p]].abandon) begin
+        requests[stalled[p]].dropped = 1;
+        stalled[p] = -1;
+      end
+    end
 
     if (bg_on)
       traffic_free(bg_ports, bg_banks, bg_warp_low, bg_warp_high);
@@ -881,7 +948,7 @@ module nilgai_rf_bench
     after_take = alloc_state == 2 && alloc_take_tick < tick;
     for (int p = 0; p < PORTS; p++) begin
       in_r1[p] = -1;
-      if (queued(p) == 0) begin
+      if (queued(p) == 0 || tick < resume_tick[p]) begin
         drive_port(p, 0, rand_below(64), rand_below(256), (p >= READ_PORTS && bg_on) ? rand_word() : '0);
         continue;
       end
@@ -897,10 +964,13 @@ module nilgai_rf_bench
       end
     end
 
-    // Stalled requests come back in the next cycle at the earliest
+    // Stalled requests come back in the next cycle at the earliest, or
+    // after their pause
     for (int p = 0; p < PORTS; p++)
-      if (stalled[p] >= 0)
+      if (stalled[p] >= 0) begin
         ring_push_front(p, stalled[p]);
+        resume_tick[p] = tick + 1 + requests[stalled[p]].pause;
+      end
   endfunction
 
   // ================================================================
@@ -1193,6 +1263,19 @@ module nilgai_rf_bench
     end
     $display("NOTE fairness pattern: port 1 granted after at most %0d replays", fair_worst);
 
+    mark_starvation();
+    mark_again();
+    mark_abandoned();
+    mark_range_clear();
+    mark_group_clear();
+    bench_check(arbitration_errors == 0 && arbiter.known(), "arbiter state not followed through the mark cases");
+    $display("NOTE mark: %0d set, %0d set again in their clear cycle, %0d idle clears, %0d range clears, %0d group clears",
+             arbiter.marks_set, arbiter.remarks, arbiter.idle_clears, arbiter.range_clears, arbiter.group_clears);
+    bench_check(arbiter.remarks > 0, "no mark set again in the cycle it cleared");
+    bench_check(arbiter.idle_clears > 0, "no mark cleared by an idle port");
+    bench_check(arbiter.range_clears > 0, "no mark cleared by a range grant");
+    bench_check(arbiter.group_clears > 0, "no mark cleared by a group drop");
+
     // Map operations hold only their own banks: traffic on every bank
     // while a small shrink and grow of one warp run.
     fill_warps(0, 7);
@@ -1209,6 +1292,117 @@ module nilgai_rf_bench
     background(0);
     wait_idle();
     csr_check_allocation(40, 42);
+  endtask
+
+  // ================================================================
+  // Directed cases of the starvation mark
+  // ================================================================
+  // A read of warp in [low, low + 7] on bank
+  function automatic int submit_on_bank(int port, int low, int bank, bit abandon = 0);
+    int warp = low + rand_below(8);
+    int id = submit(port, warp, register_in_bank(warp, bank), rand_word());
+    requests[id].abandon = abandon;
+    return id;
+  endfunction
+
+  // Three read ports on one register bank in the protocol models'
+  // starvation pattern: port 0 replays, port 1 brings a new request in
+  // the first cycle of every three and port 2 in the first two.
+  task automatic mark_starvation();
+    int ids [$];
+    int worst = 0;
+    for (int phase = 0; phase < 6; phase++) begin
+      wait_ticks(phase + 1);
+      ids.delete();
+      for (int i = 0; i < 45; i++) begin
+        if (port_free(0))
+          ids.push_back(submit_on_bank(0, 16, 1));
+        if (i % 3 == 0 && queued(1) == 0)
+          void'(submit_on_bank(1, 24, 1));
+        if (i % 3 != 2 && queued(2) == 0)
+          void'(submit_on_bank(2, 32, 1));
+        @(tick_event);
+      end
+      wait_idle();
+      foreach (ids[i]) begin
+        if (replays(ids[i]) > worst)
+          worst = replays(ids[i]);
+        bench_check(replays(ids[i]) <= REPLAY_BOUND,
+                    $sformatf("starvation pattern phase %0d: port 0 granted after %0d replays", phase,
+                              replays(ids[i])));
+      end
+    end
+    $display("NOTE starvation pattern: port 0 granted after at most %0d replays", worst);
+  endtask
+
+  // Three ports that always present on one bank: each grant of the
+  // marked port clears the mark while the others lose, so it is set
+  // again in the same cycle.
+  task automatic mark_again();
+    int earlier = arbiter.remarks;
+    for (int i = 0; i < 60; i++) begin
+      for (int p = 0; p < 3; p++)
+        if (queued(p) == 0)
+          void'(submit_on_bank(p, 8 * p, 2));
+      @(tick_event);
+    end
+    wait_idle();
+    bench_check(arbiter.remarks > earlier, "three ports on one bank: mark never set again in its clear cycle");
+  endtask
+
+  // A marked port that stops replaying loses its mark after two idle
+  // cycles, while ports 2 to 5 keep losing on another bank, so the mark
+  // moves on in the cycle it clears.
+  task automatic mark_abandoned();
+    int earlier = arbiter.idle_clears;
+    for (int phase = 0; phase < 6; phase++) begin
+      wait_ticks(phase + 1);
+      void'(submit_on_bank(0, 40, 3, 1));
+      void'(submit_on_bank(1, 48, 3, 1));
+      for (int i = 0; i < 16; i++) begin
+        for (int p = 2; p < PORTS; p++)
+          if (queued(p) == 0 && rand_below(3) != 0)
+            void'(submit_on_bank(p, 8 * p, 4));
+        @(tick_event);
+      end
+      wait_idle();
+    end
+    bench_check(arbiter.idle_clears > earlier, "abandoned mark never cleared by idleness");
+  endtask
+
+  // A marked port whose next request lies beyond the allocation
+  task automatic mark_range_clear();
+    int earlier = arbiter.range_clears;
+    for (int phase = 0; phase < 6; phase++) begin
+      wait_ticks(phase + 1);
+      for (int p = 0; p < 2; p++) begin
+        void'(submit_on_bank(p, 16 + 8 * p, 5, 1));
+        void'(submit(p, 20 + p, 4 * model.segments[20 + p] + p));
+      end
+      wait_idle();
+    end
+    bench_check(arbiter.range_clears > earlier, "mark never cleared by a range grant");
+  endtask
+
+  // A marked port whose next request is dropped as a grower's
+  task automatic mark_group_clear();
+    int earlier = arbiter.group_clears;
+    alloc_run(44, 1, num_banks - 2);
+    for (int phase = 0; phase < 3; phase++) begin
+      alloc_submit(44, 1, num_banks);
+      while (alloc_state != 2)
+        @(tick_event);
+      @(tick_event);
+      // Away from the banks of the map sets, so that no hold is possible
+      for (int p = 0; p < 2; p++) begin
+        void'(submit_on_bank(p, 8 + 16 * p, 45 % num_banks, 1));
+        void'(submit(p, 44, 4 * (num_banks - 1)));
+      end
+      wait_idle();
+      alloc_run(44, 1, num_banks - 2);
+    end
+    alloc_run(44, 1, num_banks);
+    bench_check(arbiter.group_clears > earlier, "mark never cleared by a group drop");
   endtask
 
   // ================================================================
@@ -1300,14 +1494,15 @@ module nilgai_rf_bench
   // ================================================================
   task automatic run_realloc();
     int donor_read;
+    int dropped_writes;
     int id;
     word_t value;
     int ids [$];
 
     fill_warps(0, 11);
 
-    // Shrink warps 4-11 to half while donor 5 reads a kept register
-    alloc_submit(4, 8, num_banks / 2);
+    // Shrink warps 4-11 to 4 segments while donor 5 reads a kept register
+    alloc_submit(4, 8, 4);
     for (int i = 0; i < 80; i++) begin
       if (queued(3) == 0)
         void'(submit(3, 5, 0));
@@ -1318,28 +1513,37 @@ module nilgai_rf_bench
     csr_check_allocation(0, 15);
     read_warps(4, 5, 4 * num_banks);
 
-    // Grow warps 0-3 to 2B from the donors' slots; writes of warp 0 to a
-    // new segment are presented during the map sets and must not be lost.
-    alloc_submit(0, 4, 2 * num_banks);
+    // Grow warps 0-3 to 16 segments from the donors' slots. Warp 0 writes its
+    // first new register in every cycle of the grow, and warps 1-3 write
+    // one each; every write waits for alloc_done and the last one stays.
+    bench_check(model.check(0, 4, 16) == ALLOC_PASS, "grow of warps 0-3 to 16 segments refused");
+    alloc_submit(0, 4, 16);
     while (alloc_state != 2)
       @(tick_event);
     ids.delete();
-    for (int i = 0; i < 4; i++) begin
-      ids.push_back(submit(READ_PORTS + i % 2, i, 4 * num_banks + 4 * i + 1, rand_word()));
-      @(tick_event);
-    end
-    for (int i = 0; i < 40; i++) begin
+    for (int i = 1; i < 4; i++)
+      ids.push_back(submit(READ_PORTS + 1, i, 4 * num_banks + 4 * i + 1, rand_word()));
+    while (alloc_state == 2) begin
+      if (queued(READ_PORTS) == 0)
+        ids.push_back(submit(READ_PORTS, 0, 4 * num_banks, rand_word()));
       if (queued(3) == 0)
         void'(submit(3, 6, 1));
       @(tick_event);
     end
     wait_idle();
+    dropped_writes = 0;
+    foreach (ids[i])
+      dropped_writes += requests[ids[i]].stalls;
+    bench_check(alloc_last_error == 0 && dropped_writes > 20,
+                $sformatf("grow of warps 0-3: alloc_error %0d, %0d grower writes dropped", alloc_last_error,
+                          dropped_writes));
     foreach (ids[i])
       bench_check(requests[ids[i]].grant_tick > alloc_done_tick,
                   $sformatf("write of growing warp %0d granted in cycle %0d, reallocation ended in %0d",
                             i, requests[ids[i]].grant_tick, alloc_done_tick));
     for (int i = 0; i < 4; i++)
       void'(submit(i, i, 4 * num_banks + 4 * i + 1));
+    void'(submit(0, 0, 4 * num_banks));
     wait_idle();
     read_warps(0, 3, 8 * num_banks);
     csr_check_allocation(0, 15);
@@ -1358,6 +1562,17 @@ module nilgai_rf_bench
     fill_warps(4, 4);
     read_warps(3, 4, 4 * num_banks + 4);
     csr_check_allocation(0, 15);
+
+    // DR-1: a donor writes a register it keeps in every third cycle while
+    // it shrinks, and then while another warp grows from its slots. Only
+    // accesses checked against the old table may hold the drain.
+    dr1_case(20, 20 + num_banks - 2);
+
+    // Clears in two banks back to back, then every free count
+    alloc_run(22, 1, num_banks - 2);
+    csr_check_allocation(0, 63);
+    alloc_run(22, 1, num_banks);
+    csr_check_allocation(0, 63);
 
     // Several map clears close together, then every free count
     alloc_run(12, 4, 0);
@@ -1382,6 +1597,39 @@ module nilgai_rf_bench
     csr_check_counters();
   endtask
 
+  task automatic dr1_case(int donor, int grower);
+    int start;
+    int steps;
+    int kept;
+    for (int round = 0; round < 2; round++) begin
+      if (round == 0) begin
+        alloc_submit(donor, 1, num_banks - 2);
+      end else begin
+        bench_check(model.check(grower, 1, num_banks + 2) == ALLOC_PASS, "DR-1: grower refused");
+        alloc_submit(grower, 1, num_banks + 2);
+      end
+      start = alloc_completed;
+      steps = 0;
+      while (alloc_completed == start && steps < 400) begin
+        if (steps % 3 == 0)
+          kept = submit(READ_PORTS + 1, donor, 4 * (steps % (num_banks - 2)) + steps % 4, rand_word());
+        @(tick_event);
+        steps++;
+      end
+      wait_idle();
+      bench_check(alloc_completed == start + 1 && alloc_last_error == 0,
+                  $sformatf("DR-1 round %0d: reallocation did not end", round));
+      bench_check(alloc_done_tick - alloc_take_tick <= 64,
+                  $sformatf("DR-1 round %0d: alloc_done %0d cycles after the take while the donor writes",
+                            round, alloc_done_tick - alloc_take_tick));
+    end
+    csr_check_allocation(0, 63);
+    read_warps(donor, donor, 4 * num_banks);
+    read_warps(grower, grower, 4 * (num_banks + 2));
+    alloc_run(grower, 1, num_banks);
+    alloc_run(donor, 1, num_banks);
+  endtask
+
   // ================================================================
   // Run 5: refused reallocation requests
   // ================================================================
@@ -1402,6 +1650,13 @@ module nilgai_rf_bench
     alloc_run(63, 1, 63);
     bench_check(alloc_completed == count + 5 && alloc_last_error == 1, "refused requests did not all end");
 
+    // Groups that run past warp 63 by more than the count field holds
+    alloc_run(1, 127, num_banks);
+    bench_check(alloc_last_error == 1, "warp 1 count 127 not refused");
+    alloc_run(63, 65, num_banks);
+    bench_check(alloc_last_error == 1, "warp 63 count 65 not refused");
+    csr_check_allocation(0, 63);
+
     // A request that changes nothing passes
     alloc_run(0, 64, num_banks);
 
@@ -1411,6 +1666,9 @@ module nilgai_rf_bench
     if (model.check(4, 2, num_banks + 4) != ALLOC_REFUSE)
       $display("NOTE with %0d banks the freed slots cover the grow of warps 4-5", num_banks);
     alloc_run(4, 2, num_banks + 4);
+    if (model.outcome == ALLOC_REFUSE)
+      bench_check(alloc_done_tick - alloc_take_tick <= 16,
+                  $sformatf("bank shortage refused %0d cycles after the take", alloc_done_tick - alloc_take_tick));
     csr_check_allocation(0, 63);
     read_warps(0, 7, 4 * num_banks + 16);
 
@@ -1923,7 +2181,9 @@ module nilgai_rf_bench
     for (int p = 0; p < PORTS; p++) begin
       in_r1[p] = -1;
       last_id[p] = -1;
+      resume_tick[p] = 0;
     end
+    arbitration_errors = 0;
 
     rst_n = 1;
     csr_rst_n = 1;
@@ -1951,6 +2211,7 @@ module nilgai_rf_bench
     #1;
     num_banks = MAX_BANKS;
     model = new(num_banks);
+    arbiter = new();
     power_on_reset();
     learn_banks();
 

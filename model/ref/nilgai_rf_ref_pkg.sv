@@ -254,4 +254,217 @@ package nilgai_rf_ref_pkg;
 
   endclass
 
+  // How a request in R1 may be decided, one bit per rule of the
+  // Grant or stall section: group drop, range grant, bank hold, conflict
+  localparam int KIND_GROUP   = 0;
+  localparam int KIND_RANGE   = 1;
+  localparam int KIND_HELD    = 2;
+  localparam int KIND_CONTEND = 3;
+
+  localparam int ARB_PORTS    = 6;
+
+  typedef struct packed {
+    logic [2:0] pointer;
+    logic       mark_valid;
+    logic [2:0] mark;
+  } arb_state_t;
+
+  // ----------------------------------------------------------------
+  // Arbiter: rotating priority with one starvation mark
+  // ----------------------------------------------------------------
+  // The pointer phase after a reset, and the mark where a request's
+  // rule is not known to the bench, are carried as a set of possible
+  // states. Each cycle keeps the states whose predicted stalls equal the
+  // observed ones.
+  class rf_arbiter_model;
+
+    arb_state_t states [$];
+    bit         last_valid [ARB_PORTS];
+
+    // Events seen, so that a run can show it reached them
+    int marks_set;
+    int remarks;
+    int idle_clears;
+    int group_clears;
+    int range_clears;
+    int hold_keeps;
+    int marked_wins;
+
+    function new();
+      restart();
+      marks_set = 0;
+      remarks = 0;
+      idle_clears = 0;
+      group_clears = 0;
+      range_clears = 0;
+      hold_keeps = 0;
+      marked_wins = 0;
+    endfunction
+
+    // Pointer phase unknown, and no mark as after the core reset, or
+    // any mark after a mismatch
+    function void restart(bit any_mark = 0);
+      arb_state_t state;
+      states.delete();
+      for (int i = 0; i < ARB_PORTS; i++) begin
+        state.pointer = 3'(i);
+        state.mark_valid = 0;
+        state.mark = 0;
+        states.push_back(state);
+        for (int m = 0; m < ARB_PORTS && any_mark; m++) begin
+          state.mark_valid = 1;
+          state.mark = 3'(m);
+          states.push_back(state);
+        end
+      end
+      for (int p = 0; p < ARB_PORTS; p++)
+        last_valid[p] = 0;
+    endfunction
+
+    function bit known();
+      return states.size() == 1;
+    endfunction
+
+    static function int distance(int from, int to);
+      return (to - from + ARB_PORTS) % ARB_PORTS;
+    endfunction
+
+    // Outcome of one cycle from one state with every rule decided.
+    // Returns the stall vector and the next state; counts events when
+    // count is set.
+    function bit [ARB_PORTS-1:0] decide(arb_state_t state, bit valid [ARB_PORTS], int kind [ARB_PORTS],
+                                        int bank [ARB_PORTS], output arb_state_t next, input bit count);
+      bit [ARB_PORTS-1:0] stall;
+      bit [ARB_PORTS-1:0] lost;
+      bit cleared;
+      int pick;
+      int mark;
+      stall = '0;
+      lost = '0;
+      mark = state.mark;
+      for (int p = 0; p < ARB_PORTS; p++) begin
+        if (!valid[p])
+          continue;
+        if (kind[p] == KIND_GROUP || kind[p] == KIND_HELD)
+          stall[p] = 1;
+        if (kind[p] != KIND_CONTEND)
+          continue;
+        for (int q = 0; q < ARB_PORTS; q++) begin
+          if (q == p || !valid[q] || kind[q] != KIND_CONTEND || bank[q] != bank[p])
+            continue;
+          if (state.mark_valid && mark == q)
+            lost[p] = 1;
+          else if (!(state.mark_valid && mark == p) && distance(state.pointer, q) < distance(state.pointer, p))
+            lost[p] = 1;
+        end
+      end
+      stall |= lost;
+
+      // Mark clear: the marked request ends, or two idle cycles
+      cleared = 0;
+      if (state.mark_valid) begin
+        if (valid[mark] && kind[mark] != KIND_HELD && kind[mark] != KIND_CONTEND) begin
+          cleared = 1;
+          if (count && kind[mark] == KIND_GROUP)
+            group_clears++;
+          if (count && kind[mark] == KIND_RANGE)
+            range_clears++;
+        end else if (valid[mark] && kind[mark] == KIND_CONTEND && !lost[mark]) begin
+          cleared = 1;
+          if (count && lost != '0)
+            marked_wins++;
+        end else if (!valid[mark] && !last_valid[mark]) begin
+          cleared = 1;
+          if (count)
+            idle_clears++;
+        end else if (count && valid[mark] && kind[mark] == KIND_HELD) begin
+          hold_keeps++;
+        end
+      end
+
+      next.pointer = 3'((state.pointer + 1) % ARB_PORTS);
+      next.mark_valid = state.mark_valid && !cleared;
+      next.mark = state.mark;
+      if (!next.mark_valid && lost != '0) begin
+        pick = -1;
+        for (int i = 0; i < ARB_PORTS && pick < 0; i++)
+          if (lost[(state.pointer + i) % ARB_PORTS])
+            pick = (state.pointer + i) % ARB_PORTS;
+        next.mark_valid = 1;
+        next.mark = 3'(pick);
+        if (count) begin
+          marks_set++;
+          if (cleared)
+            remarks++;
+        end
+      end
+      return stall;
+    endfunction
+
+    // One cycle. options[p] holds the rules that request p may meet.
+    // Returns 0 when no possible state gives the observed stalls; the set
+    // then starts again from every state.
+    function bit step(bit valid [ARB_PORTS], int options [ARB_PORTS], int bank [ARB_PORTS],
+                      bit [ARB_PORTS-1:0] observed);
+      arb_state_t next_states [$];
+      arb_state_t next;
+      int kind [ARB_PORTS];
+      int choice [ARB_PORTS];
+      int total;
+      bit found;
+      bit duplicate;
+      bit single;
+
+      total = 1;
+      for (int p = 0; p < ARB_PORTS; p++) begin
+        choice[p] = 0;
+        if (valid[p])
+          total *= $countones(4'(options[p]));
+      end
+      single = states.size() == 1 && total == 1;
+
+      foreach (states[i]) begin
+        for (int c = 0; c < total; c++) begin
+          int rest = c;
+          for (int p = 0; p < ARB_PORTS; p++) begin
+            int n = 0;
+            int pick;
+            kind[p] = KIND_CONTEND;
+            if (!valid[p])
+              continue;
+            pick = rest % $countones(4'(options[p]));
+            rest = rest / $countones(4'(options[p]));
+            for (int k = 0; k < 4; k++)
+              if (options[p][k]) begin
+                if (n == pick)
+                  kind[p] = k;
+                n++;
+              end
+          end
+          if (decide(states[i], valid, kind, bank, next, single) != observed)
+            continue;
+          duplicate = 0;
+          foreach (next_states[j])
+            if (next_states[j] == next)
+              duplicate = 1;
+          if (!duplicate)
+            next_states.push_back(next);
+        end
+      end
+
+      found = next_states.size() != 0;
+      if (found) begin
+        states = next_states;
+        for (int p = 0; p < ARB_PORTS; p++)
+          last_valid[p] = valid[p];
+      end else begin
+        restart(1);
+        for (int p = 0; p < ARB_PORTS; p++)
+          last_valid[p] = valid[p];
+      end
+      return found;
+    endfunction
+
+  endclass
+
 endpackage
