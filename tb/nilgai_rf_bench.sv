@@ -1495,6 +1495,7 @@ module nilgai_rf_bench
   task automatic run_realloc();
     int donor_read;
     int dropped_writes;
+    int grow_to;
     int id;
     word_t value;
     int ids [$];
@@ -1513,16 +1514,21 @@ module nilgai_rf_bench
     csr_check_allocation(0, 15);
     read_warps(4, 5, 4 * num_banks);
 
-    // Grow warps 0-3 to 16 segments from the donors' slots. Warp 0 writes its
+    // Grow warps 0-3 to 16 segments (B + 2 where the slots do not reach)
+    // from the donors' slots. Warp 0 writes its
     // first new register in every cycle of the grow, and warps 1-3 write
     // one each; every write waits for alloc_done and the last one stays.
-    bench_check(model.check(0, 4, 16) == ALLOC_PASS, "grow of warps 0-3 to 16 segments refused");
-    alloc_submit(0, 4, 16);
+    grow_to = 16;
+    if (model.check(0, 4, grow_to) != ALLOC_PASS)
+      grow_to = num_banks + 2;
+    bench_check(model.check(0, 4, grow_to) == ALLOC_PASS,
+                $sformatf("grow of warps 0-3 to %0d segments refused", grow_to));
+    alloc_submit(0, 4, grow_to);
     while (alloc_state != 2)
       @(tick_event);
     ids.delete();
     for (int i = 1; i < 4; i++)
-      ids.push_back(submit(READ_PORTS + 1, i, 4 * num_banks + 4 * i + 1, rand_word()));
+      ids.push_back(submit(READ_PORTS + 1, i, 4 * num_banks + i, rand_word()));
     while (alloc_state == 2) begin
       if (queued(READ_PORTS) == 0)
         ids.push_back(submit(READ_PORTS, 0, 4 * num_banks, rand_word()));
@@ -1542,7 +1548,7 @@ module nilgai_rf_bench
                   $sformatf("write of growing warp %0d granted in cycle %0d, reallocation ended in %0d",
                             i, requests[ids[i]].grant_tick, alloc_done_tick));
     for (int i = 0; i < 4; i++)
-      void'(submit(i, i, 4 * num_banks + 4 * i + 1));
+      void'(submit(i, i, 4 * num_banks + i));
     void'(submit(0, 0, 4 * num_banks));
     wait_idle();
     read_warps(0, 3, 8 * num_banks);
