@@ -131,23 +131,26 @@ advances by one port in every cycle. The port at the pointer has the
 highest priority, and the next ports follow in turn, wrapping from port 5
 to port 0.
 
-At most one port is marked. When no port is marked, or the mark is cleared
-in this cycle, and one or more ports are dropped by rule 4 in the cycle, the
-first of them in that cycle's priority order is marked from the next cycle
-on. The marked port wins every conflict
-on the bank of its request, and rules 1 to 3 still apply to it. The mark is
-cleared in the cycle in which the request of the marked port is granted,
-with or without a bank access, or is dropped by rule 1. It is also cleared
-when the marked port takes no request in two consecutive cycles. A drop by
-rule 3 leaves the mark in place.
+A port is waiting from a cycle in which it is dropped by rule 4 until its
+request is granted, with or without a bank access, or is dropped by rule 1,
+or until it takes no request in two consecutive cycles.
 
-A request dropped by rule 4 whose port presents it again in the cycle after
-each stall is granted at the latest on its sixth replay. The bound holds for
-the port, not for one request: a newer request of the same port that is
-granted first also clears the mark. The protocol models confirm the bound
-at two and three ports only (Protocol Models, section 6). Replays dropped by
-rule 3 are not counted. A drop by rule 1 clears the mark, and the count
-starts again.
+At most one port is marked. When no port is marked, or the mark is cleared
+in this cycle, the first waiting port after the port that was marked last,
+in the fixed order 0 to 5 and wrapping from port 5 to port 0, is marked from
+the next cycle on. After the core reset the search starts at port 0. The
+marked port wins every conflict on the bank of its request, and rules 1 to 3
+still apply to it. The mark is cleared when the marked port stops waiting. A
+drop by rule 3 leaves the mark in place.
+
+Because a waiting port stays a candidate whether or not it presents a
+request in the cycle of the search, every waiting port is marked after at
+most five other ports. A port whose requests are dropped by rule 4 and
+presented again in the cycle after each drop is granted after a bounded
+number of its replays. The bound is measured by the protocol models and
+stated in the Protocol Models, section 4. Replays dropped by rule 3 are not
+counted. The bound holds for the port, not for one request: a newer request
+of the same port that is granted first also ends the wait.
 
 3.3 Order of accesses
 ~~~~~~~~~~~~~~~~~~~~~

@@ -56,7 +56,6 @@ module bank_arbiter
   // ------------------------------------------------------------------
 
   logic [P-1:0]   pointer_q;
-  logic [P*P-1:0] rotation_q;
   logic [P*P-1:0] rank_q;
   logic           mark_valid_q;
   logic [P-1:0]   mark_q;
@@ -122,47 +121,59 @@ module bank_arbiter
   // Starvation mark
   // ------------------------------------------------------------------
 
-  // The first conflict loser in rotating order is marked. The pointer
-  // has no mark in it, so rotation_q alone gives that order.
+  // Ports that lost a conflict wait until they are served or idle for two
+  // cycles. A new mark goes to the first waiting port after the last one
+  // marked, in fixed port order. Marking only this cycle's losers let ports
+  // whose replays fall in the same cycles pass the mark among themselves
+  // while another port, replaying in the other cycles, never got it
+  // (protocol model, four and six ports).
   logic [P-1:0] conflict_lost;
+  logic [P-1:0] served;
+  logic [P-1:0] idle_q;
+  logic [P-1:0] waiting_q;
+  logic [P-1:0] waiting_next;
+  logic [P-1:0] last_mark_q;
   logic [P-1:0] mark_pick;
   logic         mark_valid_next;
   logic [P-1:0] mark_next;
 
   assign conflict_lost = contender & lost;
+  assign served        = access_grant | range_grant | group_stalled;
+  assign waiting_next  = (waiting_q | conflict_lost) & ~served & ~(~port_valid & idle_q);
 
   always_comb begin
-    for (int p = 0; p < P; p++) begin
-      mark_pick[p] = conflict_lost[p];
-      for (int q = 0; q < P; q++) begin
-        if (q != p) begin
-          mark_pick[p] = mark_pick[p] & ~(conflict_lost[q] & rotation_q[q*P+p]);
+    logic found;
+    mark_pick = '0;
+    found     = 1'b0;
+    for (int last = 0; last < P; last++) begin
+      if (last_mark_q[last]) begin
+        for (int step = 1; step <= P; step++) begin
+          if (!found && waiting_next[(last + step) % P]) begin
+            mark_pick[(last + step) % P] = 1'b1;
+            found = 1'b1;
+          end
         end
       end
     end
   end
 
-  // The mark also clears once the marked port's request ends in any
-  // other way, or the port stays idle for two cycles, so a port that
-  // stops replaying cannot hold the mark from the others.
+  // The mark clears once the marked port's request ends in any way other
+  // than a conflict or a bank hold, or the port stays idle for two cycles,
+  // so a port that stops replaying cannot hold the mark from the others.
+  // A mark that clears is given out again in the same cycle.
   logic mark_resolved;
   logic mark_idle;
   logic mark_idle_q;
-
-  assign mark_resolved = |(mark_q & (access_grant | range_grant | group_stalled));
-  assign mark_idle     = ~|(mark_q & port_valid);
-
-  // A mark that clears is given out again in the same cycle. Waiting a
-  // cycle with no mark let one port take every new mark ahead of another
-  // that lost in the same cycles (protocol model, three ports).
   logic mark_keep;
 
-  assign mark_keep = mark_valid_q & ~mark_resolved & ~(mark_idle & mark_idle_q);
+  assign mark_resolved = |(mark_q & served);
+  assign mark_idle     = ~|(mark_q & port_valid);
+  assign mark_keep     = mark_valid_q & ~mark_resolved & ~(mark_idle & mark_idle_q);
 
   always_comb begin
     mark_valid_next = mark_keep;
     mark_next       = mark_q;
-    if (!mark_keep && |conflict_lost) begin
+    if (!mark_keep && |waiting_next) begin
       mark_valid_next = 1'b1;
       mark_next       = mark_pick;
     end
@@ -202,18 +213,24 @@ module bank_arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer_q    <= POINTER_RESET;
-      rotation_q   <= rotation_rank(POINTER_RESET);
       rank_q       <= rotation_rank(POINTER_RESET);
       mark_valid_q <= 1'b0;
       mark_q       <= '0;
       mark_idle_q  <= 1'b0;
+      idle_q       <= '0;
+      waiting_q    <= '0;
+      last_mark_q  <= P'(1) << (P - 1);
     end else begin
       pointer_q    <= pointer_next;
-      rotation_q   <= rotation_next;
       rank_q       <= rank_next;
       mark_valid_q <= mark_valid_next;
       mark_q       <= mark_next;
       mark_idle_q  <= mark_valid_q & mark_idle;
+      idle_q       <= ~port_valid;
+      waiting_q    <= waiting_next;
+      if (!mark_keep && |waiting_next) begin
+        last_mark_q <= mark_pick;
+      end
     end
   end
 

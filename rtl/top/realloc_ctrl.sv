@@ -135,18 +135,18 @@ module realloc_ctrl
   // ------------------------------------------------------------------
 
   logic                 take;
-  logic [6:0]           pin_end;
+  logic [7:0]           pin_end;
   logic [NUM_WARPS-1:0] pin_grow;
 
   assign take    = alloc_req_valid & ready_q;
-  assign pin_end = {1'b0, alloc_req_warp} + alloc_req_count;
+  assign pin_end = 8'(alloc_req_warp) + 8'(alloc_req_count);
 
   // Growers are stalled from the cycle after the take, so the mask is
   // decoded from the pins rather than from the request registers.
   always_comb begin
     for (int w = 0; w < NUM_WARPS; w++) begin
       pin_grow[w] = (WARP_BITS'(w) >= alloc_req_warp)
-                  && (7'(w) < pin_end)
+                  && (8'(w) < pin_end)
                   && (alloc_req_segments > range_q[w]);
     end
   end
@@ -166,7 +166,7 @@ module realloc_ctrl
 
   assign refuse_params = (int'(target_q) > MAX_SEG)
                        || (count_q == '0)
-                       || (({1'b0, first_q} + count_q) > 7'(NUM_WARPS));
+                       || ((8'(first_q) + 8'(count_q)) > 8'(NUM_WARPS));
 
   always_ff @(posedge clk) begin
     scan_valid_q <= (state_q == SCAN);
@@ -277,7 +277,7 @@ module realloc_ctrl
   always_ff @(posedge clk) begin
     if (take) begin
       first_q  <= alloc_req_warp;
-      last_q   <= WARP_BITS'(pin_end - 7'd1);
+      last_q   <= WARP_BITS'(pin_end - 8'd1);
       count_q  <= alloc_req_count;
       target_q <= alloc_req_segments;
     end

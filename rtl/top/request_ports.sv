@@ -123,31 +123,62 @@ module request_ports
   // stalled, because the group stall mask is loaded only at the end of
   // that cycle. Warps of the group that do not grow are stalled too, so
   // the table lookup stays off this path.
-  logic [6:0] alloc_end;
+  logic [7:0] alloc_end;
 
-  assign alloc_end = {1'b0, alloc_req_warp} + alloc_req_count;
+  assign alloc_end = 8'(alloc_req_warp) + 8'(alloc_req_count);
+
+  // The bank is (segment + warp) mod NUM_BANKS. Each operand is decoded to
+  // its residue one-hot and the warp's residue rotates the segment's, which
+  // keeps the pin to port register path shallow for any bank count.
+  function automatic logic [NUM_BANKS-1:0] residue(input logic [SEG_BITS-1:0] value);
+    logic [NUM_BANKS-1:0] onehot;
+    onehot = '0;
+    for (int v = 0; v < (1 << SEG_BITS); v++) begin
+      if (value == SEG_BITS'(v)) begin
+        onehot[v % NUM_BANKS] = 1'b1;
+      end
+    end
+    return onehot;
+  endfunction
+
+  function automatic logic [1:0] quotient(input logic [SEG_BITS-1:0] value);
+    logic [1:0] field;
+    field = '0;
+    for (int v = 0; v < (1 << SEG_BITS); v++) begin
+      if (value == SEG_BITS'(v)) begin
+        field = 2'(v / NUM_BANKS);
+      end
+    end
+    return field;
+  endfunction
 
   always_comb begin
     for (int p = 0; p < REQ_PORTS; p++) begin
       logic [WARP_BITS-1:0] warp;
       logic [SEG_BITS-1:0]  segment;
-      logic [SEG_BITS:0]    sum;
+      logic [NUM_BANKS-1:0] segment_residue;
+      logic [NUM_BANKS-1:0] warp_residue;
       logic [SEG_BITS-1:0]  limit;
 
-      warp    = pin_warp[p*WARP_BITS +: WARP_BITS];
-      segment = pin_reg[p*REG_BITS+2 +: SEG_BITS];
-      sum     = {1'b0, segment} + {1'b0, warp};
-      limit   = table_lookup(alloc_table, warp);
+      warp            = pin_warp[p*WARP_BITS +: WARP_BITS];
+      segment         = pin_reg[p*REG_BITS+2 +: SEG_BITS];
+      segment_residue = residue(segment);
+      warp_residue    = residue(warp);
+      limit           = table_lookup(alloc_table, warp);
 
       for (int b = 0; b < NUM_BANKS; b++) begin
-        bank_d[p*NUM_BANKS+b] = (32'(sum) % NUM_BANKS) == b;
+        bank_d[p*NUM_BANKS+b] = 1'b0;
+        for (int k = 0; k < NUM_BANKS; k++) begin
+          bank_d[p*NUM_BANKS+b] = bank_d[p*NUM_BANKS+b]
+                                | (warp_residue[k] & segment_residue[(b - k + NUM_BANKS) % NUM_BANKS]);
+        end
       end
-      field_d[p*2 +: 2]  = 2'(32'(segment) / NUM_BANKS);
+      field_d[p*2 +: 2]  = quotient(segment);
       range_ok_d[p]      = segment < limit;
       group_stall_d[p]   = group_stall[warp]
                          | (alloc_take
                             && warp >= alloc_req_warp
-                            && {1'b0, warp} < alloc_end);
+                            && 8'(warp) < alloc_end);
     end
   end
 
