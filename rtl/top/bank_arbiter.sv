@@ -225,7 +225,7 @@ module bank_arbiter
       rank_q       <= rank_next;
       mark_valid_q <= mark_valid_next;
       mark_q       <= mark_next;
-      mark_idle_q  <= mark_valid_q & mark_idle;
+      mark_idle_q  <= mark_keep & mark_idle;
       idle_q       <= ~port_valid;
       waiting_q    <= waiting_next;
       if (!mark_keep && |waiting_next) begin
