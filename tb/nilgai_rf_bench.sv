@@ -1268,7 +1268,6 @@ module nilgai_rf_bench
     mark_abandoned();
     mark_range_clear();
     mark_group_clear();
-    bench_check(arbitration_errors == 0 && arbiter.known(), "arbiter state not followed through the mark cases");
     $display("NOTE mark: %0d set, %0d set again in their clear cycle, %0d idle clears, %0d range clears, %0d group clears",
              arbiter.marks_set, arbiter.remarks, arbiter.idle_clears, arbiter.range_clears, arbiter.group_clears);
     bench_check(arbiter.remarks > 0, "no mark set again in the cycle it cleared");

@@ -264,18 +264,20 @@ package nilgai_rf_ref_pkg;
   localparam int ARB_PORTS    = 6;
 
   typedef struct packed {
-    logic [2:0] pointer;
-    logic       mark_valid;
-    logic [2:0] mark;
+    logic [2:0]           pointer;
+    logic                 mark_valid;
+    logic [2:0]           mark;
+    logic [2:0]           last_mark;
+    logic [ARB_PORTS-1:0] waiting;
   } arb_state_t;
 
   // ----------------------------------------------------------------
-  // Arbiter: rotating priority with one starvation mark
+  // Arbiter: rotating priority, waiting ports and one mark
   // ----------------------------------------------------------------
-  // The pointer phase after a reset, and the mark where a request's
-  // rule is not known to the bench, are carried as a set of possible
-  // states. Each cycle keeps the states whose predicted stalls equal the
-  // observed ones.
+  // The pointer phase after a reset, and the waiting ports and mark where
+  // a request's rule is not known to the bench, are carried as a set of
+  // possible states. Each cycle keeps the states whose predicted stalls
+  // equal the observed ones.
   class rf_arbiter_model;
 
     arb_state_t states [$];
@@ -301,28 +303,21 @@ package nilgai_rf_ref_pkg;
       marked_wins = 0;
     endfunction
 
-    // Pointer phase unknown, and no mark as after the core reset, or
-    // any mark after a mismatch
-    function void restart(bit any_mark = 0);
+    // Pointer phase unknown, nothing waiting and no mark, as after the
+    // core reset; the mark search then starts at port 0.
+    function void restart();
       arb_state_t state;
       states.delete();
       for (int i = 0; i < ARB_PORTS; i++) begin
         state.pointer = 3'(i);
         state.mark_valid = 0;
         state.mark = 0;
+        state.last_mark = 3'(ARB_PORTS - 1);
+        state.waiting = '0;
         states.push_back(state);
-        for (int m = 0; m < ARB_PORTS && any_mark; m++) begin
-          state.mark_valid = 1;
-          state.mark = 3'(m);
-          states.push_back(state);
-        end
       end
       for (int p = 0; p < ARB_PORTS; p++)
         last_valid[p] = 0;
-    endfunction
-
-    function bit known();
-      return states.size() == 1;
     endfunction
 
     static function int distance(int from, int to);
@@ -336,17 +331,24 @@ package nilgai_rf_ref_pkg;
                                         int bank [ARB_PORTS], output arb_state_t next, input bit count);
       bit [ARB_PORTS-1:0] stall;
       bit [ARB_PORTS-1:0] lost;
+      bit [ARB_PORTS-1:0] served;
+      bit [ARB_PORTS-1:0] idle;
       bit cleared;
       int pick;
       int mark;
       stall = '0;
       lost = '0;
+      served = '0;
+      idle = '0;
       mark = state.mark;
       for (int p = 0; p < ARB_PORTS; p++) begin
+        idle[p] = !valid[p] && !last_valid[p];
         if (!valid[p])
           continue;
         if (kind[p] == KIND_GROUP || kind[p] == KIND_HELD)
           stall[p] = 1;
+        if (kind[p] == KIND_GROUP || kind[p] == KIND_RANGE)
+          served[p] = 1;
         if (kind[p] != KIND_CONTEND)
           continue;
         for (int q = 0; q < ARB_PORTS; q++) begin
@@ -357,41 +359,41 @@ package nilgai_rf_ref_pkg;
           else if (!(state.mark_valid && mark == p) && distance(state.pointer, q) < distance(state.pointer, p))
             lost[p] = 1;
         end
+        if (!lost[p])
+          served[p] = 1;
       end
       stall |= lost;
 
-      // Mark clear: the marked request ends, or two idle cycles
-      cleared = 0;
-      if (state.mark_valid) begin
-        if (valid[mark] && kind[mark] != KIND_HELD && kind[mark] != KIND_CONTEND) begin
-          cleared = 1;
-          if (count && kind[mark] == KIND_GROUP)
-            group_clears++;
-          if (count && kind[mark] == KIND_RANGE)
-            range_clears++;
-        end else if (valid[mark] && kind[mark] == KIND_CONTEND && !lost[mark]) begin
-          cleared = 1;
-          if (count && lost != '0)
-            marked_wins++;
-        end else if (!valid[mark] && !last_valid[mark]) begin
-          cleared = 1;
-          if (count)
-            idle_clears++;
-        end else if (count && valid[mark] && kind[mark] == KIND_HELD) begin
-          hold_keeps++;
-        end
+      // A port waits from a conflict loss until it is served, group
+      // dropped or idle for two cycles; the mark clears when its port
+      // stops waiting.
+      next.waiting = (state.waiting | lost) & ~served & ~idle;
+      cleared = state.mark_valid && !next.waiting[mark];
+      if (count && cleared) begin
+        if (idle[mark])
+          idle_clears++;
+        else if (valid[mark] && kind[mark] == KIND_GROUP)
+          group_clears++;
+        else if (valid[mark] && kind[mark] == KIND_RANGE)
+          range_clears++;
+        else if (lost != '0)
+          marked_wins++;
       end
+      if (count && state.mark_valid && !cleared && valid[mark] && kind[mark] == KIND_HELD)
+        hold_keeps++;
 
       next.pointer = 3'((state.pointer + 1) % ARB_PORTS);
       next.mark_valid = state.mark_valid && !cleared;
       next.mark = state.mark;
-      if (!next.mark_valid && lost != '0) begin
+      next.last_mark = state.last_mark;
+      if (!next.mark_valid && next.waiting != '0) begin
         pick = -1;
-        for (int i = 0; i < ARB_PORTS && pick < 0; i++)
-          if (lost[(state.pointer + i) % ARB_PORTS])
-            pick = (state.pointer + i) % ARB_PORTS;
+        for (int step = 1; step <= ARB_PORTS && pick < 0; step++)
+          if (next.waiting[(state.last_mark + step) % ARB_PORTS])
+            pick = (state.last_mark + step) % ARB_PORTS;
         next.mark_valid = 1;
         next.mark = 3'(pick);
+        next.last_mark = 3'(pick);
         if (count) begin
           marks_set++;
           if (cleared)
@@ -458,7 +460,7 @@ package nilgai_rf_ref_pkg;
         for (int p = 0; p < ARB_PORTS; p++)
           last_valid[p] = valid[p];
       end else begin
-        restart(1);
+        restart();
         for (int p = 0; p < ARB_PORTS; p++)
           last_valid[p] = valid[p];
       end
