@@ -11,7 +11,7 @@ endif
 PYTHON     ?= python3
 THREADS    ?= 4
 FLOW_HOME  ?= /opt/orfs/flow
-BENCH_DIR  := $(TB_ROOT)/build/bench
+BENCH_DIR  ?= $(TB_ROOT)/build/bench
 BENCH_TOP  := nilgai_rf_tb
 BENCH_SEED ?= 1
 
@@ -85,20 +85,26 @@ bench-simulator: $(BENCH_DIR)/files.f
 # Short runs at the smallest and largest bank counts
 # ------------------------------------------------------------------------------
 
+# The slices take their bank count from their own default, which the top
+# may not override, so each count builds from a copy of the RTL whose
+# defaults are rewritten. The build fails when no default was changed.
 BANK_COUNTS := 6 10
-BANK_RUNS   := test=workload test=realloc test=refused
+BANK_RUNS   := test=workload test=conflicts test=realloc test=refused
 
 bench-banks: $(BENCH_DIR)/files.f
 	@cd $(TB_ROOT) && status=0; \
 	for banks in $(BANK_COUNTS); do \
 	  dir=$(BENCH_DIR)/banks$$banks; \
-	  grep -v '^tb/nilgai_rf_tb.sv' $(BENCH_DIR)/files.f > $$dir.f; \
-	  echo tests/banks/nilgai_rf_banks_tb.sv >> $$dir.f; \
-	  $(VERILATOR) $(VERILATOR_FLAGS) --top-module nilgai_rf_banks_tb -GNUM_BANKS=$$banks \
-	    -Mdir $$dir -f $$dir.f > $$dir.log 2>&1 || { tail -20 $$dir.log; exit 1; }; \
+	  rm -rf $$dir/rtl && mkdir -p $$dir && cp -r rtl $$dir/rtl; \
+	  sed -i -E "s/(parameter int NUM_BANKS *= *)[0-9]+/\1$$banks/" $$(find $$dir/rtl -name '*.sv'); \
+	  changed=$$(grep -rlE "parameter int NUM_BANKS *= *$$banks\b" $$dir/rtl | wc -l); \
+	  [ $$changed -ge 2 ] || { echo "banks $$banks: no NUM_BANKS default found"; exit 1; }; \
+	  sed "s|^rtl/|$$dir/rtl/|" $(BENCH_DIR)/files.f > $$dir.f; \
+	  $(VERILATOR) $(VERILATOR_FLAGS) --top-module $(BENCH_TOP) \
+	    -Mdir $$dir/obj -f $$dir.f > $$dir.log 2>&1 || { tail -20 $$dir.log; exit 1; }; \
 	  for run in $(BANK_RUNS); do \
 	    log=$$dir/$$(echo $$run | tr -d '+').log; \
-	    $$dir/Vnilgai_rf_banks_tb +$$run +banks=$$banks +period_ns=0.943 > $$log 2>&1; \
+	    $$dir/obj/V$(BENCH_TOP) +$$run +banks=$$banks +period_ns=0.943 > $$log 2>&1; \
 	    result=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	    echo "banks $$banks $$run: $${result:-no verdict}"; \
 	    [ "$$result" = "BENCH PASS" ] || status=1; \
