@@ -83,10 +83,20 @@ set_false_path -hold -from $reset_inputs
 
 # Scan pins are idle in this mode, and the chain tails are functional
 # registers. Short budgets keep them constrained without an exception.
-set_input_delay  {*}$core -max 100 [get_ports scan_in*]
-set_input_delay  {*}$core -min 0   [get_ports scan_in*]
-set_output_delay {*}$core -max 100 [get_ports scan_out*]
-set_output_delay {*}$core -min 0   [get_ports scan_out*]
+# Chain 64 ends in the register port's flops, so its output is timed
+# against csr_clk.
+set core_scan_outputs {}
+for {set chain 0} {$chain < 72} {incr chain} {
+  if {$chain != 64} {
+    lappend core_scan_outputs "scan_out\[$chain\]"
+  }
+}
+set_input_delay  {*}$core     -max 100 [get_ports scan_in*]
+set_input_delay  {*}$core     -min 0   [get_ports scan_in*]
+set_output_delay {*}$core     -max 100 [get_ports $core_scan_outputs]
+set_output_delay {*}$core     -min 0   [get_ports $core_scan_outputs]
+set_output_delay {*}$register -max 100 [get_ports {scan_out[64]}]
+set_output_delay {*}$register -min 0   [get_ports {scan_out[64]}]
 
 # test_ph0_out carries the divided test clock, which nothing samples in this
 # mode. One test clock period bounds its pin driver.
