@@ -63,25 +63,29 @@ The table compares the first routed slice (ebbf89b) with the last (a7fd09d).
 Flow figures are from the routed database with extracted parasitics, and the
 sign-off figures from ``signoff run --only timing,ir``.
 
-==================================  ==============  ==============
-Figure                              ebbf89b         a7fd09d
-==================================  ==============  ==============
-Outline                             251.262 x 128.25 um (both)
-Cells (no taps or fill)             14,886          14,889
-Cell area                           2,008.2 um2     2,015.7 um2
-Utilization                         52.5%           52.6%
-Hold buffers                        1,335           1,107
-Flow setup WNS SS / FF / TT         +1.0 / +135.2   +34.9 / +153.1
-                                    / +99.8 ps      / +115.0 ps
-Flow hold WNS SS / FF / TT          +30.4 / +9.1    +21.7 / +5.6
-                                    / +17.8 ps      / +14.2 ps
-Flow shift setup / hold (SS / FF)   +188.9 / +13.2  +34.0 / +11.1 ps
-Global route overflow               0               0
-Router markers                      0               0
-Sign-off setup / hold, func         not read        +21.0 / +8.4 ps
-Sign-off setup / hold, shift        not read        +76.9 / +8.4 ps
-Sign-off drop VDD / VSS             1.21 / 1.18%    0.66 / 0.64%
-==================================  ==============  ==============
+==================================  ====================  ====================
+Figure                              ebbf89b               a7fd09d
+==================================  ====================  ====================
+Outline                             251.262 x 128.25 um   251.262 x 128.25 um
+Cells (no taps or fill)             14,886                14,889
+Cell area                           2,008.2 um2           2,015.7 um2
+Utilization                         52.5%                 52.6%
+Hold buffers                        1,335                 1,107
+Flow setup WNS at SS                +1.0 ps               +34.9 ps
+Flow setup WNS at TT                +99.8 ps              +115.0 ps
+Flow setup WNS at FF                +135.2 ps             +153.1 ps
+Flow hold WNS at SS                 +30.4 ps              +21.7 ps
+Flow hold WNS at TT                 +17.8 ps              +14.2 ps
+Flow hold WNS at FF                 +9.1 ps               +5.6 ps
+Flow shift setup at SS              +188.9 ps             +34.0 ps
+Flow shift hold at FF               +13.2 ps              +11.1 ps
+Global route overflow               0                     0
+Router markers                      0                     0
+Sign-off setup, func at SS          not read              +21.0 ps
+Sign-off hold, func at FF           not read              +8.4 ps
+Sign-off setup, shift at SS         not read              +76.9 ps
+Sign-off drop VDD / VSS             1.21% / 1.18%         0.66% / 0.64%
+==================================  ====================  ====================
 
 Global route left 65 gcell edges over the adjusted capacity (25% taken off
 M2 to M6), all with free tracks. The sign-off clock check found the port

@@ -2,9 +2,9 @@
 .. rf_slice-signoff-1.rst    Whole slice sign-off on the routed layout
 .. ------------------------------------------------------------------------------
 
-==========================================
+=============================================
 rf_slice-signoff-1: whole sign-off at a7fd09d
-==========================================
+=============================================
 
 1. Verdict
 ==========
