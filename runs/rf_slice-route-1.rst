@@ -30,8 +30,10 @@ the banks fell to -184 ps at SS::
 Each macro now gets its own BUFx4 beside its clock pin, and only that
 buffer's input climbs. Three stages reached the nets next to the root, which
 then carried all twenty macro wires and a 147 ps slew, so the climb stops at
-two stages and hold repair takes what is left. The macros now lead the
-registers by 9 to 44 ps at FF, with bank setup slack of 58 ps or more at SS.
+two stages and hold repair takes what is left. In the last run each macro's
+clock came 0 to 44 ps earlier at FF than with its buffer on the leaf net, the
+worst macro input kept -5.0 ps of hold for repair to mend, and bank setup kept
+34.7 ps or more at SS (``reports/cts_macro_lead.txt``).
 
 3. Input window and hold
 ========================
