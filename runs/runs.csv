@@ -14,5 +14,5 @@ nilgai_rf-groute-2,nilgai_rf,groute,-335.0,-49058.0,-56.9,879 edges,,4204.1,74be
 nilgai_rf-route-1,nilgai_rf,final,-319.4,-34690.6,-77.0,0,0,4204.1,a427885,detailed route to 0 router violations in 17 min on 8 threads; extracted; fast setup +42.4 ps; fast hold -36.4 ps; stall +10.9 ps; grant broadcast -56.7 ps; 30050 cells; slice abstract opened at its pins; whole sign-off not run
 rf_slice-place-4,rf_slice,place,61.4,0.0,-5.7,,,32224.4,a7fd09d,B=10; 251.262 x 128.25 um; 52.3% utilization; control window derived: ends 94.9 um (limit 95.9); macro pairs two sites apart; M5 straps at 2.7 um; ideal clocks
 rf_slice-cts-1,rf_slice,cts,-3.0,-3.0,9.2,,,32168.9,a554942,working tree; macro clock pins moved up the tree without their own buffers: bank setup -184 ps before repair; 3643 hold cells without delay cells; rejected
-rf_slice-route-1,rf_slice,route,1.0,0.0,9.1,0,0,32224.4,ebbf89b,first routed slice; macros two tree stages ahead (9 to 44 ps at FF); 1335 hold cells; sign-off timing passes; drop 1.21% fails
+rf_slice-route-1,rf_slice,route,1.0,0.0,9.1,0,0,32224.4,ebbf89b,first routed slice; macro clock buffers two tree stages up; 1335 hold cells; sign-off timing passes; drop 1.21% fails
 rf_slice-route-2,rf_slice,route,34.9,0.0,5.6,0,0,32224.4,a7fd09d,M5 straps at 2.7 um; 1107 hold cells (4.2% of cell area); sign-off func +21.0/+8.4 ps and shift +76.9/+8.4 ps; drop 0.66%
