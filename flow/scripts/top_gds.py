@@ -52,6 +52,20 @@ def main():
     if missing:
         sys.exit("top_gds: no layout for %s" % " ".join(missing[:20]))
 
+    # The LEF/DEF reader leaves a hardened block's cell empty when the block's
+    # stream holds a cell of the same name, so each block stream that brings
+    # an empty master is read in again over it.
+    empty = {name for name in masters
+             if not name.startswith("VIA") and layout.cell(name).bbox().empty()}
+    for path in args.gds:
+        if empty & cell_names(path):
+            block = db.LoadLayoutOptions()
+            block.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+            layout.read(path, block)
+    still_empty = sorted(name for name in empty if layout.cell(name).bbox().empty())
+    if still_empty:
+        sys.exit("top_gds: empty layout for %s" % " ".join(still_empty))
+
     layout.write(args.out)
     print("top_gds: %d masters, %d instances, written to %s"
           % (len(masters), top.child_instances(), args.out))
