@@ -32,6 +32,16 @@ dict for {inst member} [trunk_cells $block] {
 }
 set_net_routing -reset [get_nets [lsort -unique $trunk_nets]]
 set_net_routing -layers $::env(TOP_TRUNK_LAYERS) [get_nets [lsort -unique $trunk_nets]]
+
+# Clock trunks
+set trunk_clocks {}
+foreach net [$block getNets] {
+  set box [$net getTermBBox]
+  if {[$net getSigType] eq "CLOCK" && [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] > 60} {
+    lappend trunk_clocks [$net getName]
+  }
+}
+set_net_routing -layers M6-M7 [get_nets $trunk_clocks]
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.2
@@ -47,8 +57,13 @@ report_stage groute_before
 
 # Long wires were cut at placement. A second repair_design here buffers
 # thousands of nets for slew that the routed estimate barely misses, so only
-# timing is repaired.
+# timing is repaired. The routed trunks are faster than their estimate at
+# the tree, so the clock delays of the top and the slice pairs are set again
+# first.
 global_route -start_incremental
+source $::env(FLOW_DIR)/top/balance.tcl
+balance_clocks $block
+detailed_placement
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
 update_fence $block $region_group
