@@ -1590,6 +1590,12 @@ module nilgai_rf_bench
     read_warps(0, 11, 4 * num_banks);
     csr_check_counters();
 
+    // Every slot of every bank freed and handed out again, so that each
+    // index passes the free lists' first-free search once
+    alloc_run(0, 64, 0);
+    csr_check_allocation(0, 63);
+    alloc_run(0, 64, num_banks);
+
     // One freed slot reused by another warp, then every register of every
     // warp written and read back, so that two owners of one slot show.
     alloc_run(25, 1, num_banks - 1);
@@ -1606,6 +1612,7 @@ module nilgai_rf_bench
     int start;
     int steps;
     int kept;
+    fill_warps(donor, donor);
     for (int round = 0; round < 2; round++) begin
       if (round == 0) begin
         alloc_submit(donor, 1, num_banks - 2);
@@ -1618,6 +1625,10 @@ module nilgai_rf_bench
       while (alloc_completed == start && steps < 400) begin
         if (steps % 3 == 0)
           kept = submit(READ_PORTS + 1, donor, 4 * (steps % (num_banks - 2)) + steps % 4, rand_word());
+        // A lost register of known data, read until alloc_done: old data
+        // or beyond the allocation, never zero data without rd_rsp_error
+        if (round == 0 && queued(2) == 0)
+          void'(submit(2, donor, 4 * (num_banks - 1) + steps % 4));
         @(tick_event);
         steps++;
       end
