@@ -38,13 +38,28 @@ after the stall.
 
 The arbiter model (``model/murphi/arbiter.m``) holds only R1 on one bank:
 the request registers of every port, the replay loop, the rotating
-pointer and the starvation mark with the rule of the RTL. The mark clears
-on a bank access grant, a range grant or a group stall of the marked
-port, or after two cycles in which the marked port has no request in R1,
-and it is given to the first conflict loser in that cycle's priority
-order in the same cycle. Because the arbiter treats all ports alike but
-for the pointer, the ports are renumbered in every cycle so that the
-pointer stays on port 0. This removes the pointer from the state.
+pointer and the starvation mark with the rule of the RTL. A port waits
+from a drop by rule 4 until it is granted, with or without a bank access,
+or dropped by rule 1, or until it has no request in R1 in two consecutive
+cycles. When no port is marked or the mark clears, the first waiting port
+after the port marked last, in fixed port order, is marked. The mark
+clears on a grant or a rule-1 drop of the marked port, or after two
+cycles in which it has no request in R1, and is given out again in the
+same cycle. A bank hold lasts two cycles per map operation, and a second
+operation on the bank can follow at once, so the held cycles come in runs
+of even length. Every port presents a dropped request again in the cycle
+after the drop. Because the arbiter treats all ports alike but for the
+pointer, the ports are renumbered in every cycle so that the pointer
+stays on port 0. This removes the pointer from the state.
+
+The idle flags of the mark and of each waiting port are only read
+together with the next request of the same port, so the model stores
+them already combined with that request. A rule-1 drop acts on the mark
+and on the count exactly as a rule-2 grant does, and only adds the
+replay that must follow. The four-port run therefore offers rule 2 and
+the bank hold but not rule 1, which leaves its verdict unchanged (the
+three-port runs offer all four outcomes and give the same bound with
+rule 1 left out).
 
 2. Sizes
 ========
@@ -55,17 +70,17 @@ every slot is owned after reset, as in the design.
 
 .. table:: Model sizes
 
-   ===================== ============= ================ ============== ==============
-   Item                  Messages      Pipeline         Pipeline ports Arbiter
-   ===================== ============= ================ ============== ==============
-   Banks                 3             2                2              1
-   Warps                 2             2                2              1
-   Map fields            2             2                2              1
-   Largest warp          6 segments    4 segments       4 segments     1 segment
+   ===================== ============= ================ ================ ==============
+   Item                  Messages      Pipeline         Pipeline ports   Arbiter
+   ===================== ============= ================ ================ ==============
+   Banks                 3             2                2                1
+   Warps                 2             2                2                1
+   Map fields            2             2                2                1
+   Largest warp          6 segments    4 segments       4 segments       1 segment
    Request ports         1 (abstract)  1, read or write 2, read or write 2 to 6
-   Accessed registers    all           warp 0, seg 0-2  warp 0, seg 0-2 one
-   Reallocations         all groups    segments 1-3     none           none
-   ===================== ============= ================ ============== ==============
+   Accessed registers    all           warp 0, seg 0-2  warp 0, seg 0-2  one
+   Reallocations         all groups    segments 1-3     none             none
+   ===================== ============= ================ ================ ==============
 
 The pipeline model in its first form (one read and one write port with
 reallocation, two watched registers) did not finish in 300 s. It was cut
@@ -95,20 +110,20 @@ The properties are listed below with the model that checks them.
 
 .. table:: Properties
 
-   ================================ ========================================================== ==========
-   Property                         Check                                                      Model
-   ================================ ========================================================== ==========
-   Slot owned once                  a slot is owned, free, returning or being set, exactly one both
-   No access through another slot   an access in R4 finds its own warp and segment as owner   both
-   Valid field                      a granted access never finds its field invalid            both
-   Map macro port                   no bank's map macro is read and written in one cycle     pipeline
-   Data and order                   a read sees the last write granted before it             pipeline
-   Unexpected message               map_ret with no clear outstanding, alloc_done unasked    both
-   Grow stall                       a grower's access to a new segment is never range-dropped both
-   Progress                         the controller returns to idle (liveness)                messages
-   Bounded progress                 the controller never spends 8 cycles without progress    pipeline
-   Fairness                         a conflict-stalled port is granted within N replays       arbiter
-   ================================ ========================================================== ==========
+   ============================== ========================================================== ========
+   Property                       Check                                                      Model
+   ============================== ========================================================== ========
+   Slot owned once                a slot is owned, free, returning or being set, exactly one both
+   No access through another slot an access in R4 finds its own warp and segment as owner    both
+   Valid field                    a granted access never finds its field invalid             both
+   Map macro port                 no bank's map macro is read and written in one cycle       pipeline
+   Data and order                 a read sees the last write granted before it               pipeline
+   Unexpected message             map_ret with no clear outstanding, alloc_done unasked      both
+   Grow stall                     a grower's access to a new segment is never range-dropped  both
+   Progress                       the controller returns to idle (liveness)                  messages
+   Bounded progress               the controller never spends 8 cycles without progress      pipeline
+   Fairness                       a conflict-stalled port is granted within N replays        arbiter
+   ============================== ========================================================== ========
 
 The data check follows one register (warp 0, segment 1), and every
 write of it flips the stored value, so a lost or misplaced write shows.
@@ -127,25 +142,30 @@ run's log.
    ===================== ===================================== ========= ======= ====== =========
    Run                   Configuration                         Expected  Verdict Time   States
    ===================== ===================================== ========= ======= ====== =========
-   messages              as specified                          pass      pass    164 s  3,300,747
-   messages_dr2          count check instead of per bank       fail      fail    172 s  3,351,641
-   messages_case1        stall ends when sets begin            fail      fail    0 s    841
-   pipeline              one port, reallocation                pass      pass    27 s   323,484
-   pipeline_ports        two ports, no reallocation            pass      pass    104 s  459,942
-   pipeline_dr1          per-warp drain counter                fail      fail    0 s    5,929
-   pipeline_dr3          two map ops per cycle, one return     fail      fail    2 s    36,764
-   pipeline_dr3_ops      two map ops per cycle, per bank       pass      pass    26 s   319,669
-   arbiter_2             2 ports, N = 1                        pass      pass    0 s    32
-   arbiter_2_tight       2 ports, N = 0                        fail      fail    0 s    8
-   arbiter_3             3 ports, N = 4                        pass      pass    0 s    426
-   arbiter_3_tight       3 ports, N = 3                        fail      fail    0 s    398
-   arbiter_3_outcomes    3 ports, rules 1 to 3 too, N = 12     miss      fail    8 s    42,924
-   arbiter_4             4 ports, N = 12                       miss      fail    0 s    7,000
-   arbiter_5             5 ports, N = 7                        pass      pass    1 s    21,520
-   arbiter_5_tight       5 ports, N = 6                        fail      fail    1 s    20,800
-   arbiter_6             6 ports, N = 6                        miss      fail    7 s    101,778
-   arbiter_6_nomark      6 ports, no mark                      fail      fail    3 s    35,584
-   arbiter_case3         issue-5 case 3 pattern, N = 1         pass      pass    0 s    150
+   messages              as specified                          pass      pass    145 s  3,300,747
+   messages_dr2          count check instead of per bank       fail      fail    155 s  3,351,641
+   messages_case1        stall ends when sets begin            fail      fail    0 s    817
+   pipeline              one port, reallocation                pass      pass    22 s   323,484
+   pipeline_ports        two ports, no reallocation            pass      pass    86 s   459,942
+   pipeline_dr1          per-warp drain counter                fail      fail    2 s    48,405
+   pipeline_dr3          two map ops per cycle, one return     fail      fail    1 s    30,170
+   pipeline_dr3_ops      two map ops per cycle, per bank       pass      pass    22 s   319,669
+   arbiter_2             2 ports, rules 1 to 4, N = 1          pass      pass    0 s    960
+   arbiter_2_tight       2 ports, rules 1 to 4, N = 0          fail      fail    0 s    193
+   arbiter_3             3 ports, rules 1 to 4, N = 5          pass      pass    9 s    51,456
+   arbiter_3_tight       3 ports, rules 1 to 4, N = 4          fail      fail    8 s    48,564
+   arbiter_3_anyhold     3 ports, holds of any length, N = 12  fail      fail    16 s   70,075
+   arbiter_4             4 ports, rules 2 to 4, N = 7          pass      pass    95 s   437,088
+   arbiter_4_tight       4 ports, rules 2 to 4, N = 6          fail      fail    76 s   373,070
+   arbiter_5             5 ports, rule 4, N = 8                pass      pass    3 s    53,172
+   arbiter_5_tight       5 ports, rule 4, N = 7                fail      fail    3 s    49,360
+   arbiter_6             6 ports, rule 4, N = 11               pass      pass    49 s   453,078
+   arbiter_6_tight       6 ports, rule 4, N = 10               fail      fail    48 s   440,550
+   arbiter_3_oldmark     old mark, 3 ports, any hold, N = 12   fail      fail    10 s   47,920
+   arbiter_4_oldmark     old mark, 4 ports, N = 12             fail      fail    0 s    7,759
+   arbiter_6_oldmark     old mark, 6 ports, N = 6              fail      fail    8 s    100,482
+   arbiter_6_nomark      6 ports, no mark                      fail      fail    3 s    33,920
+   arbiter_case3         issue-5 case 3 pattern, N = 1         pass      pass    0 s    204
    arbiter_case3_nomark  same pattern, no mark                 fail      fail    0 s    40
    ===================== ===================================== ========= ======= ====== =========
 
@@ -154,20 +174,28 @@ was found, and varies from run to run with four threads. The machine was
 shared with other jobs during these runs. The two message runs use more
 than half of the limit and are the first to cut if the limit is reached.
 
-The bound N per port count is given below for requests that all reach
-rule 4. Where no bound exists, a repeating trace was found.
+The bound N per port count is given below. It counts the rule-4 drops
+of a port that presents its request again in the cycle after each drop,
+before that port is granted. Each bound passes at N and fails at N - 1.
+At five and six ports only rule 4 is offered, because a run with rule 2
+and the bank hold did not finish within 300 s at five ports (bound 16).
 
-.. table:: Replay bound with the RTL mark rule
+.. table:: Replay bound with the waiting-port mark
 
-   ===== ============ =================================================
-   Ports N            Runs
-   ===== ============ =================================================
-   2     1            arbiter_2, arbiter_2_tight
-   3     4            arbiter_3, arbiter_3_tight (none with a map hold)
-   4     none         arbiter_4
-   5     7            arbiter_5, arbiter_5_tight
-   6     none         arbiter_6, also failed at N = 12 and N = 40
-   ===== ============ =================================================
+   ===== == ==================== ==================================
+   Ports N  Outcomes offered     Runs
+   ===== == ==================== ==================================
+   2     1  rules 1 to 4, holds  arbiter_2, arbiter_2_tight
+   3     5  rules 1 to 4, holds  arbiter_3, arbiter_3_tight
+   4     7  rules 2 to 4, holds  arbiter_4, arbiter_4_tight
+   5     8  rule 4               arbiter_5, arbiter_5_tight
+   6     11 rule 4               arbiter_6, arbiter_6_tight
+   ===== == ==================== ==================================
+
+The holds and rule 2 raise the bound where they were checked. At three
+ports rule 4 alone gives 4, and at four ports 6, against 5 and 7 with
+them. The bounds at five and six ports are therefore lower limits for a
+bank that also sees map operations and out-of-range requests.
 
 5. Decisions
 ============
@@ -277,11 +305,12 @@ checked against the old table. Bench test: shrink a warp while one port
 reads a register it keeps in every cycle, then grow another warp from the
 released slots. alloc_done must follow the returns within a few cycles.
 
-6.5 Starvation mark at four and six ports
------------------------------------------
+6.5 First-loser mark at four and six ports
+------------------------------------------
 
-With the mark rule of the RTL, the arbiter model finds no replay bound at
-four or six ports. At six ports it fails the bound of 6 stated in the
+The first mark rule gave the mark to the first conflict loser of the
+cycle in that cycle's priority order. With it, the arbiter model finds no
+replay bound at four or six ports (runs ending in _oldmark). At six ports it fails the bound of 6 stated in the
 interface and also a bound of 40. The trace repeats with a period of six
 cycles, so one port is dropped for good. Port 3 presents one request in
 every cycle with the pointer on an even port. Ports 0, 2 and 4 take turns
@@ -310,14 +339,13 @@ pointer is even, so one of the even ports always ranks ahead of it. The
 same loop with ports 0 and 2 fails at four ports. Three and five ports
 have no such loop when every request reaches rule 4 (bounds 4 and 7), but
 at three ports a bank hold (rule 3) shifts the phase of the replays, and
-the arbiter_3_outcomes run then fails a bound of 12 in the same way.
+the arbiter_3_oldmark run then fails a bound of 12 in the same way.
 
-The mark rule must be changed before the bound of the interface can hold.
-The models show only the fault. A rule that gives the mark to the first
-loser after the port that held it, or to the port that has waited
-longest, has not been checked. Bench test: drive the loop above on one
+The waiting-port mark of the present RTL keeps port 3 waiting through the
+loop and reaches it after at most five other marks, so the same bench
+trace is now expected to pass. Bench test: drive the loop above on one
 bank from the first cycle after the ports open, and expect port 3 to be
-granted within six replays. It will fail on the present RTL.
+granted within 11 replays.
 
 6.6 Issue-5 case 3 without the mark
 -----------------------------------
@@ -331,6 +359,24 @@ arbiter_case3_nomark fails at the second drop, and the pattern repeats. With the
 granted on its first replay (arbiter_case3, bound 1). Bench test: the same
 pattern on read ports 0 to 2 with one register, port 1 granted on its
 first replay.
+
+6.7 Bank holds of any length
+----------------------------
+
+If the bank hold could last one cycle or three, the waiting-port mark
+would have no bound either. The run arbiter_3_anyhold lets the hold
+change freely in every cycle and fails a bound of 12 at three ports. Its
+trace repeats every six cycles with the hold pattern held, held, held,
+free, held, free. The marked port presents its replays only in held
+cycles, so it keeps the mark without being granted, and the observed port
+loses both free cycles of every period to the rotating priority. Map
+operations cannot make this pattern, because each holds its bank for two
+consecutive cycles and a second operation on the bank can start at the
+earliest right after the first, so the held cycles always come in runs of
+even length and the free cycles alternate in parity. The marked port
+then meets a free cycle within two free cycles. The bound therefore rests
+on the two-cycle hold. A change of the map hold length must be checked in
+the model again.
 
 7. Left out and open
 ====================
@@ -347,11 +393,13 @@ The models leave out the points below.
 
 The open items are:
 
-* The replay bound stated in the interface (six replays at six ports)
-  does not hold for the RTL's mark rule (section 6.5). The arbiter_3_outcomes,
-  arbiter_4 and arbiter_6 runs are kept as listed misses: ``make model``
-  prints them and passes while they fail as expected, and each must be
-  turned into an expected pass once the rule is changed.
+* The bounds at five and six ports cover rule 4 only (section 4). With
+  rule 2 and the bank hold the five- and six-port runs do not end in
+  300 s, so the bound for such traffic is not known there.
+* Every port replays in the cycle after its drop. A port that gives up a
+  dropped request, which the interface forbids, is not modelled, so the
+  two-cycle idle clear of waiting and of the mark is never reached in
+  these runs.
 * The pipeline run does not check two ports during a reallocation, and
   the pipeline_ports run does not reallocate (section 2).
 * The traces of sections 6.3 and 6.4 were found by the first form of the

@@ -23,11 +23,16 @@ MODEL_RUNS := \
   arbiter_2_tight:arbiter:arb2tight:fail \
   arbiter_3:arbiter:arb3:pass \
   arbiter_3_tight:arbiter:arb3tight:fail \
-  arbiter_3_outcomes:arbiter:arb3outcomes:miss \
-  arbiter_4:arbiter:arb4:miss \
+  arbiter_3_anyhold:arbiter:arb3anyhold:fail \
+  arbiter_4:arbiter:arb4:pass \
+  arbiter_4_tight:arbiter:arb4tight:fail \
   arbiter_5:arbiter:arb5:pass \
   arbiter_5_tight:arbiter:arb5tight:fail \
-  arbiter_6:arbiter:none:miss \
+  arbiter_6:arbiter:arb6:pass \
+  arbiter_6_tight:arbiter:arb6tight:fail \
+  arbiter_3_oldmark:arbiter:arb3old:fail \
+  arbiter_4_oldmark:arbiter:arb4old:fail \
+  arbiter_6_oldmark:arbiter:arb6old:fail \
   arbiter_6_nomark:arbiter:nomark:fail \
   arbiter_case3:arbiter:case3:pass \
   arbiter_case3_nomark:arbiter:case3nomark:fail
@@ -41,14 +46,23 @@ EDIT_dr1          := s/^  DRAIN_EARLY_ONLY   : true;/  DRAIN_EARLY_ONLY   : fals
 EDIT_dr3          := s/^  PER_BANK_RETURN    : true;/  PER_BANK_RETURN    : false;/; s/^  MAP_OPS_PER_CYCLE  : 1;/  MAP_OPS_PER_CYCLE  : 2;/
 EDIT_dr3ops       := s/^  MAP_OPS_PER_CYCLE  : 1;/  MAP_OPS_PER_CYCLE  : 2;/
 ports              = s/^  PORTS         : 6;/  PORTS         : $(1);/; s/^  REPLAY_BOUND  : 6;/  REPLAY_BOUND  : $(2);/
-EDIT_arb2         := $(call ports,2,1)
-EDIT_arb2tight    := $(call ports,2,0)
-EDIT_arb3         := $(call ports,3,4)
-EDIT_arb3tight    := $(call ports,3,3)
-EDIT_arb3outcomes := $(call ports,3,12); s/^  INPUT_RADIX    : 2;/  INPUT_RADIX    : 4;/
-EDIT_arb4         := $(call ports,4,12)
-EDIT_arb5         := $(call ports,5,7)
-EDIT_arb5tight    := $(call ports,5,6)
+radix              = s/^  INPUT_RADIX    : 2;/  INPUT_RADIX    : $(1);/
+anyhold           := s/^  HOLD_PAIRS     : true;/  HOLD_PAIRS     : false;/
+oldmark           := s/^  LOSER_MARK      : false;/  LOSER_MARK      : true;/
+EDIT_arb2         := $(call ports,2,1); $(call radix,4)
+EDIT_arb2tight    := $(call ports,2,0); $(call radix,4)
+EDIT_arb3         := $(call ports,3,5); $(call radix,4)
+EDIT_arb3tight    := $(call ports,3,4); $(call radix,4)
+EDIT_arb3anyhold  := $(call ports,3,12); $(call radix,4); $(anyhold)
+EDIT_arb4         := $(call ports,4,7); $(call radix,3)
+EDIT_arb4tight    := $(call ports,4,6); $(call radix,3)
+EDIT_arb5         := $(call ports,5,8)
+EDIT_arb5tight    := $(call ports,5,7)
+EDIT_arb6         := $(call ports,6,11)
+EDIT_arb6tight    := $(call ports,6,10)
+EDIT_arb3old      := $(call ports,3,12); $(call radix,4); $(anyhold); $(oldmark)
+EDIT_arb4old      := $(call ports,4,12); $(oldmark)
+EDIT_arb6old      := $(oldmark)
 EDIT_nomark       := s/^  STARVATION_MARK : true;/  STARVATION_MARK : false;/
 EDIT_case3        := s/^  PATTERN_CASE3  : false;/  PATTERN_CASE3  : true;/; s/^  ROTATE_PORTS   : true;/  ROTATE_PORTS   : false;/; s/^  REPLAY_BOUND  : 6;/  REPLAY_BOUND  : 1;/
 EDIT_case3nomark  := $(EDIT_case3); $(EDIT_nomark)

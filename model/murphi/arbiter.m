@@ -11,8 +11,12 @@ const
   INPUT_RADIX    : 2;
   PATTERN_CASE3  : false;
 
--- Rule under check
+-- Rule under check: the waiting-port mark, or the first loser of the cycle
   STARVATION_MARK : true;
+  LOSER_MARK      : false;
+
+-- A map operation holds the bank for two cycles, or holds of any length
+  HOLD_PAIRS     : true;
 
 -- Keep the pointer at port 0 and rotate the ports instead
   ROTATE_PORTS   : true;
@@ -36,6 +40,10 @@ var
   mark_valid  : boolean;
   mark        : port_t;
   mark_idle_q : boolean;
+  waiting     : array [port_t] of boolean;
+  idle_q      : array [port_t] of boolean;
+  last_mark   : port_t;
+  hold_second : boolean;
 
   -- the port whose conflict stalls are counted
   observed    : port_t;
@@ -54,9 +62,26 @@ begin
   mark_valid := false;
   undefine mark;
   mark_idle_q := false;
+  for p : port_t do
+    waiting[p] := false;
+    idle_q[p] := false;
+  end;
+  last_mark := PORTS - 1;
+  hold_second := false;
   observed := o;
   waits := 0;
 end;
+end;
+
+procedure rotate_flags(var flags : array [port_t] of boolean);
+var
+  first : boolean;
+begin
+  first := flags[0];
+  for p : 0..PORTS-2 do
+    flags[p] := flags[p + 1];
+  end;
+  flags[PORTS-1] := first;
 end;
 
 -- One clock cycle. present[p] is 0 for no request, else kind + 1.
@@ -72,6 +97,7 @@ var
   pick          : port_t;
   mark_idle     : boolean;
   keep          : boolean;
+  waiting_next  : array [port_t] of boolean;
   next_r0       : array [port_t] of request_t;
   next_replay   : array [port_t] of boolean;
 begin
@@ -123,16 +149,33 @@ begin
     waits := 0;
   end;
 
-  -- Starvation mark, given out again in the cycle it clears
-  if STARVATION_MARK then
-    pick_found := false;
-    undefine pick;
+  -- Waiting ports
+  for p : port_t do
+    waiting_next[p] := (waiting[p] | lost[p]) & !resolved[p] &
+                       !(!r0[p].valid & idle_q[p]);
+  end;
+
+  -- Mark candidate
+  pick_found := false;
+  undefine pick;
+  if LOSER_MARK then
     for k : 0..PORTS-1 do
       if !pick_found & lost[(pointer + k) % PORTS] then
         pick_found := true;
         pick := (pointer + k) % PORTS;
       end;
     end;
+  else
+    for k : 1..PORTS do
+      if !pick_found & waiting_next[(last_mark + k) % PORTS] then
+        pick_found := true;
+        pick := (last_mark + k) % PORTS;
+      end;
+    end;
+  end;
+
+  -- Mark update, given out again in the cycle it clears
+  if STARVATION_MARK then
     if mark_valid then
       mark_idle := !r0[mark].valid;
       keep := !resolved[mark] & !(mark_idle & mark_idle_q);
@@ -140,21 +183,36 @@ begin
       mark_idle := false;
       keep := false;
     end;
-    mark_idle_q := mark_valid & mark_idle;
     if !keep then
       mark_valid := pick_found;
       if pick_found then
         mark := pick;
+        if !LOSER_MARK then
+          last_mark := pick;
+        end;
       else
         undefine mark;
       end;
     end;
+
+    -- The idle flags are read only together with the request taken now,
+    -- so that request is folded in to keep them out of the state.
+    mark_idle_q := mark_idle & mark_valid & present[mark] = 0;
   end;
+
+  if STARVATION_MARK & !LOSER_MARK then
+    for p : port_t do
+      waiting[p] := waiting_next[p];
+      idle_q[p] := waiting_next[p] & !r0[p].valid & present[p] = 0;
+    end;
+  end;
+
   pointer := (pointer + 1) % PORTS;
 
-  -- R0 take: a stalled request comes back in the cycle after its stall
+  -- R0 take, where the inputs bring a stalled request back in the cycle
+  -- after its stall
   for p : port_t do
-    next_r0[p].valid := replay[p] | present[p] != 0;
+    next_r0[p].valid := present[p] != 0;
     switch present[p]
     case 1: next_r0[p].kind := ACCESS;
     case 2: next_r0[p].kind := OUT_OF_RANGE;
@@ -169,6 +227,11 @@ begin
     for p : port_t do
       r0[p] := next_r0[(p + 1) % PORTS];
       replay[p] := next_replay[(p + 1) % PORTS];
+    end;
+    rotate_flags(waiting);
+    rotate_flags(idle_q);
+    if STARVATION_MARK & !LOSER_MARK then
+      last_mark := (last_mark + PORTS - 1) % PORTS;
     end;
     observed := (observed + PORTS - 1) % PORTS;
     if mark_valid then
@@ -210,17 +273,23 @@ end;
 ruleset code : 0..INPUT_CODES-1 do
 rule "cycle"
   !PATTERN_CASE3 &
+  !(HOLD_PAIRS & hold_second & code < PORT_CODES) &
   forall p : port_t do
     replay[p] ? input_of(code, p) != 0 : true
   end
 ==>
 var
   present : array [port_t] of 0..3;
+  held    : boolean;
 begin
   for p : port_t do
     present[p] := input_of(code, p);
   end;
-  clock(present, code >= PORT_CODES);
+  held := code >= PORT_CODES;
+  if HOLD_PAIRS then
+    hold_second := held & !hold_second;
+  end;
+  clock(present, held);
 end;
 end;
 
