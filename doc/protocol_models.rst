@@ -165,7 +165,7 @@ run's log.
    arbiter_4_oldmark     old mark, 4 ports, N = 12             fail      fail    0 s    7,759
    arbiter_6_oldmark     old mark, 6 ports, N = 6              fail      fail    8 s    100,482
    arbiter_6_nomark      6 ports, no mark                      fail      fail    3 s    33,920
-   arbiter_case3         issue-5 case 3 pattern, N = 1         pass      pass    0 s    204
+   arbiter_case3         DR-13 pattern, N = 1                  pass      pass    0 s    204
    arbiter_case3_nomark  same pattern, no mark                 fail      fail    0 s    40
    ===================== ===================================== ========= ======= ====== =========
 
@@ -347,10 +347,10 @@ trace is now expected to pass. Bench test: drive the loop above on one
 bank from the first cycle after the ports open, and expect port 3 to be
 granted within 11 replays.
 
-6.6 Issue-5 case 3 without the mark
------------------------------------
+6.6 Review case DR-13 without the mark
+--------------------------------------
 
-The pattern of issue-5 case 3 is modelled with six ports: port 0 presents
+The pattern of review case DR-13 is modelled with six ports: port 0 presents
 a request in every cycle with an even pointer, port 2 in every cycle with
 an odd pointer, and port 1 one request in a cycle with an even pointer,
 which it replays. Without the mark, port 1 is dropped on every replay,

@@ -293,7 +293,7 @@ begin
 end;
 end;
 
--- Issue-5 case 3: port 0 is in R1 in every cycle with the pointer on an
+-- Review case DR-13: port 0 is in R1 in every cycle with the pointer on an
 -- even port, port 2 in every other cycle, and port 1 takes one request
 -- that reaches R1 with port 0 and replays it.
 ruleset c1 : 0..1 do
