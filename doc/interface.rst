@@ -146,9 +146,10 @@ drop by rule 3 leaves the mark in place.
 Because a waiting port stays a candidate whether or not it presents a
 request in the cycle of the search, every waiting port is marked after at
 most five other ports. A port whose requests are dropped by rule 4 and
-presented again in the cycle after each drop is granted after a bounded
-number of its replays. The bound is measured by the protocol models and
-stated in the Protocol Models, section 4. Replays dropped by rule 3 are not
+presented again in the cycle after each drop is granted at the latest on
+its eleventh replay when only rule 4 drops requests. The protocol models
+show this bound to be tight at six ports, and give the bounds with map holds
+and out-of-range grants at fewer ports (Protocol Models, section 4). Replays dropped by rule 3 are not
 counted. The bound holds for the port, not for one request: a newer request
 of the same port that is granted first also ends the wait.
 
