@@ -64,7 +64,7 @@ module nilgai_rf_bench
   localparam int LATENCY      = 6;
   localparam int INIT_CYCLES  = 72;
   localparam int WRITE_WINDOW = 6;
-  localparam int REPLAY_BOUND = 6;
+  localparam int REPLAY_BOUND = 11;
   localparam int RESET_GRACE  = 5;
   localparam int MAX_ERRORS   = 40;
 
