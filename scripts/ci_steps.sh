@@ -31,17 +31,54 @@ step() {
 
 # signoff gives SIGNOFF PARTIAL with --only and --early; anything else fails
 signoff_partial() {
-  local log_line
-  signoff run "$@" | tee /dev/stderr | tail -1 > "$OUT/.verdict"
-  log_line=$(cat "$OUT/.verdict")
+  local log_line verdict
+  verdict=$(mktemp)
+  signoff run "$@" | tee /dev/stderr | tail -1 > "$verdict"
+  log_line=$(cat "$verdict")
+  rm -f "$verdict"
   [[ $log_line == *"SIGNOFF PARTIAL"* || $log_line == *"SIGNOFF OPEN"* ]]
 }
 
-STEPS_FILE=scripts/ci_steps.list
-while IFS='|' read -r name command; do
+# Steps that share a group name in the third field run side by side
+run_group() {
+  local pids=() names=() i
+  for i in "${!group_names[@]}"; do
+    step "${group_names[$i]}" bash -c "$(declare -f signoff_partial); OUT=$OUT; ${group_commands[$i]}" \
+      > "$OUT/.${group_names[$i]}.result" &
+    pids+=($!)
+  done
+  for i in "${!pids[@]}"; do
+    wait "${pids[$i]}"
+    cat "$OUT/.${group_names[$i]}.result"
+    if grep -q '^PASS' "$OUT/.${group_names[$i]}.result"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures+=("${group_names[$i]}")
+    fi
+  done
+  group_names=()
+  group_commands=()
+}
+
+STEPS_FILE=${CI_STEPS:-scripts/ci_steps.list}
+group_names=()
+group_commands=()
+current_group=""
+while IFS='|' read -r name command group; do
   [[ -z $name || $name == \#* ]] && continue
-  step "$name" bash -c "$(declare -f signoff_partial); OUT=$OUT; $command"
+  if [[ -n $current_group && $group != "$current_group" ]]; then
+    run_group
+  fi
+  current_group=$group
+  if [[ -n $group ]]; then
+    group_names+=("$name")
+    group_commands+=("$command")
+  else
+    step "$name" bash -c "$(declare -f signoff_partial); OUT=$OUT; $command"
+  fi
 done < "$STEPS_FILE"
+[[ ${#group_names[@]} -gt 0 ]] && run_group
 
 echo
 if ((failed)); then
