@@ -59,6 +59,12 @@ this run and failed it in the run before; the equivalence and RTL proofs of
 the final netlist passed. Mutants stay open until the bench passes (25 of 30
 caught). Each miss stands in ``signoff/pending``.
 
+A later run of bench, coverage and gate simulation alone, on the RTL of
+commit 1cd2f9b and the same layout, passed every bench run and coverage. Gate
+simulation then failed only ``conflicts`` from the all-ones start, on the
+synthesized and the final netlist alike (arbitration at cycle 1656), which
+stays in ``signoff/pending``.
+
 4. Not checked
 ==============
 
