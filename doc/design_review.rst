@@ -1,3 +1,7 @@
+.. ------------------------------------------------------------------
+.. design_review.rst    Faults found in review and design, with fixes
+.. ------------------------------------------------------------------
+
 =======================
 Nilgai-RF Design Review
 =======================
@@ -11,10 +15,12 @@ case through the plan, step by step or by arithmetic. Rows DR-1 to DR-10
 come from the first review and rows DR-11 to DR-13 from a second review of
 the plan. Both reviews worked their cases at the plan's eight banks, and
 the Nilgai-RF Specification, section 4.3, repeats the reallocation cases at
-ten. Rows DR-14 to DR-18 are faults found during design, by placement runs,
-by sign-off checks or by reasoning over the RTL. Every fix is part of the
-Nilgai-RF Specification, the Nilgai-RF Interface, the RTL or the flow. The
-last column names the test, model or run that covers the case.
+ten. Rows DR-14 to DR-28 are faults found during design, by placement and
+routing runs, by sign-off and the project's own checks, by the protocol
+models, by the testbench or by reasoning over the RTL. Every fix is part of
+the Nilgai-RF Specification, the Nilgai-RF Interface, the RTL or the flow.
+Rows DR-23 and DR-24 are still open. The last column names the test, model
+or run that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -112,8 +118,9 @@ last column names the test, model or run that covers the case.
        check, group stall, modulo and division by B) is computed from the
        pins in R0 and registered. R1 keeps only conflicts, priority and
        stall.
-     - Placed timing of the stall outputs at SS. Sign-off setup in ``func``
-       at SS.
+     - Routed timing of the stall outputs at SS (+10.9 ps in run
+       nilgai_rf-route-1). Sign-off setup in ``func`` at SS, not yet run on
+       a routed top.
    * - DR-9
      - With slice supply pins over the macros only, the data strip's 2 mW
        travels about 30 um on M5 straps and drops 4.6 to 8.2 mV, over a
@@ -123,15 +130,17 @@ last column names the test, model or run that covers the case.
      - Slice supply pins on M6 over the macros, the channels and both
        strips. The 2.4% drop is shared as 1.4% for the top and 1.0% for the
        slice.
-     - Sign-off IR at both levels. Shift-mode IR script.
+     - Sign-off IR at both levels (slice 0.66% in run rf_slice-signoff-1,
+       with M5 straps at 2.7 um after 1.21% in run rf_slice-route-1). Top
+       not yet run. Shift-mode IR script.
    * - DR-10
      - The keep-out spans about 564 to 604 um of a 935 um die, which is
        local x 91 to 131 um of slice 2. A control pin at local x 100 um is
        west of the slice's centre and still lies under the keep-out.
      - medium
      - Control pins lie in a window that ends 10 um short of the keep-out as
-       seen from slices 2 and 6. The window ends at 70 um of slice x
-       (DR-18).
+       seen from slices 2 and 6. The slice flow derives the window end from
+       the column pitch and keep-out (DR-18).
      - Floorplan check of the pin window against the placed keep-out.
    * - DR-11
      - From reset, warps 4 to 11 shrink to 4 segments, which frees four
@@ -171,11 +180,12 @@ last column names the test, model or run that covers the case.
        1 waits as long as this traffic lasts.
      - high
      - One conflict-stalled port is marked and wins every conflict on its
-       bank until its request is granted or ends otherwise (DR-15), and then
-       the next stalled port is marked. The bound on waiting is stated in
-       the Nilgai-RF Interface, section 3.2.
-     - Bench run ``conflicts`` with the three-port pattern. Pipeline model
-       (fairness bound).
+       bank until its request is granted or ends otherwise (DR-15). The mark
+       rule was changed since (DR-22, DR-25, DR-27). The bound on waiting is
+       stated in the Nilgai-RF Interface, section 3.2.
+     - Bench run ``conflicts`` with the three-port pattern. Arbiter model
+       runs arbiter_case3 (granted on the first replay) and
+       arbiter_case3_nomark (fails without the mark).
    * - DR-14
      - The registers of the register port captured the slices' ``bist_done``
        and ``bist_fail`` in one cycle across about 600 um of spine, after
@@ -187,7 +197,8 @@ last column names the test, model or run that covers the case.
      - The top registers the slices' BIST outputs twice before use. They
        are steady while ``bist_done`` is high, so BIST only takes two cycles
        longer.
-     - Bench run ``bist``. Timing of the next top placement, not yet run.
+     - Bench run ``bist``. Run nilgai_rf-place-3 (the BIST results no
+       longer fail) and run nilgai_rf-route-1.
    * - DR-15
      - Found by reasoning over the arbiter. The starvation mark cleared only
        on a bank access. A marked port whose replay then fell beyond the
@@ -200,7 +211,9 @@ last column names the test, model or run that covers the case.
        request in two consecutive cycles.
      - Bench runs ``conflicts`` and ``mixed``, which hold every request to
        the replay bound in traffic with out-of-range requests and
-       reallocations. No bench case yet lets a marked port stop replaying.
+       reallocations. Directed cases in ``conflicts`` of a marked port that
+       stops replaying, and of a mark cleared by a range grant and by a
+       group drop.
    * - DR-16
      - The top instantiated the hardened slice with a parameter override of
        its bank count. The hardened slice is built once from its own
@@ -226,11 +239,119 @@ last column names the test, model or run that covers the case.
        84.8 um of slice x, against 70.25 um as seen from slices 2 and 6. The
        taps of those slices would have run under the keep-out.
      - medium
-     - The window ends at 70 um, which holds for the 199.8 um slice
-       (limit 70.25 um) and the ten-bank slice (limit 95.67 um). The limit
-       is derived in the Nilgai-RF Specification, section 9.3.
-     - Run rf_slice-place-3 (last control pin at 69.9 um). Floorplan check
-       of the next top placement, not yet run.
+     - The window end is derived from the top's column pitch and
+       keep-out. The limit is derived in the Nilgai-RF Specification,
+       section 9.3, and is 95.935 um for the 251.262 um slice.
+     - Floorplan check in run nilgai_rf-place-3 and run
+       nilgai_rf-checks-1 (last control pin at 94.806 um).
+   * - DR-19
+     - ``alloc_req_ready`` rose in the cycle of ``alloc_done``, against the
+       Nilgai-RF Interface, section 5, which keeps it 0 up to and including
+       that cycle. A second request could be taken in the cycle that ends
+       the first.
+     - low
+     - Ready is held low through the ``alloc_done`` cycle (commit
+       08f19ad).
+     - Bench monitor of ``alloc_req_ready`` after every take, in every
+       bench run.
+   * - DR-20
+     - ``STATUS`` had BIST busy in bit 3 and reallocation busy in bit 2.
+       Software that polls bit 2 for the end of BIST would read the
+       results while BIST still runs.
+     - medium
+     - The bits are in the order of the Nilgai-RF Interface, section 6.2
+       (commit 08f19ad).
+     - Bench runs ``csr`` (reallocation busy) and ``bist`` (BIST busy).
+   * - DR-21
+     - The register port's 35 ``csr_clk`` flops (``csr_ack_q``,
+       ``csr_rdata_q`` and the acknowledge synchronizer) stayed plain flops
+       outside the scan chains. A chain through them had crossed from
+       ``csr_clk`` into ``clk`` at a scan input and read -933 ps of hold.
+     - medium
+     - The flops are chained at the tail of top chain 64, behind
+       ``rdata_q[0]``, and ``scan_out[64]`` is timed against ``csr_clk`` in
+       ``func`` (commits 40d7808, 53742a6). The chains hold 3,738 flops,
+       the longest 499.
+     - Floorplan check item ``top.scan_coverage``, failing in run
+       nilgai_rf-checks-1. No recorded run of the check since the fix.
+   * - DR-22
+     - Three ports meet on one bank. The mark was given out only in a
+       cycle that began without one, so a port that lost in the same
+       cycles as the observed port always ranked ahead of it and took each
+       new mark. The pipeline model found the observed port starving at
+       three ports.
+     - high
+     - A mark that clears is given out again in the same cycle (commit
+       5619cdd). This rule still failed at four and six ports (DR-25).
+     - Bench run ``conflicts``, directed cases of the three-port pattern
+       and of a mark given out again in its clear cycle. Arbiter model run
+       arbiter_3.
+   * - DR-23
+     - At ten banks the R0 bank decode was a 7-bit add of segment and warp
+       and a modulo by ten, followed by the pairwise bank compare of six
+       ports, about 20 gates after the 472 ps input budget. The routed top
+       missed setup by 319.4 ps on it (run nilgai_rf-route-1).
+     - high
+     - Segment and warp are each decoded to a one-hot of their residue, and
+       the warp's residue rotates the segment's (commit de74be9). Open. A
+       later build of this RTL still reports -272.8 ps at SS on the path,
+       part of it from the top's clock insertion.
+     - Timing of the next recorded top route. The miss stands in
+       ``signoff/pending``.
+   * - DR-24
+     - The write data and slice scan inputs run straight from the pins to
+       the slices, whose clock insertion is 303 to 502 ps at SS. Their
+       window is shorter than the skew between corners, so no length of
+       the delay chain ahead of the top's clock gives both corners their
+       hold without costing setup at SS (run nilgai_rf-cts-1). Run
+       nilgai_rf-route-1 misses hold by 77.0 ps at SS and 36.4 ps at FF.
+     - high
+     - Open. A smaller insertion delay at the slices' input registers
+       or a register stage in the top would each give the window room.
+     - Timing of the next recorded top route. The miss stands in
+       ``signoff/pending``.
+   * - DR-25
+     - The mark went to the first conflict loser of the cycle in that
+       cycle's priority order. At six ports, ports 0, 2 and 4 pass the mark
+       among themselves in a six-cycle loop, and port 3, which replays in
+       every cycle with the pointer on an even port, is dropped for good.
+       The same loop with ports 0 and 2 starves a port at four ports.
+     - high
+     - A port waits from its first conflict loss until it is served or
+       idle for two cycles, and a new mark goes to the first waiting port
+       after the port marked last, in fixed port order (commit de74be9).
+       The replay bounds are 1, 5, 7, 8 and 11 at two to six ports.
+     - Arbiter model runs arbiter_4_oldmark and arbiter_6_oldmark, which
+       fail as expected, and arbiter_2 to arbiter_6 with their tight runs.
+       Bench runs ``conflicts`` and ``mixed`` hold every request to 11
+       replays. The six-port loop itself is not yet a bench case.
+   * - DR-26
+     - A reallocation of 127 warps from warp 1 was not refused. The warp
+       plus count check overflowed seven bits, so 1 + 127 read as 0.
+     - medium
+     - The group end is computed in eight bits (commit de74be9).
+     - Bench run ``refused``, which failed on this case and passes on the
+       frozen RTL, with group ends past warp 63 by more than the count
+       field holds.
+   * - DR-27
+     - The idle flag of the previous mark holder carried over to a new
+       mark, so a newly marked port lost the mark after one idle cycle of
+       its own, not two.
+     - medium
+     - The idle count starts afresh when the mark moves to another port
+       (commit 5b1abc7).
+     - Bench run ``conflicts``, which found it.
+   * - DR-28
+     - The stream of the top left the hardened slice's cell empty, because
+       the slice stream holds a cell of the same name that the LEF/DEF
+       reader had already made from the abstract. The top's GDS carried no
+       slice layout. Reading the stream showed it.
+     - high
+     - Each block stream that brings an empty master is read in again over
+       it, and the stream fails if a master is still empty (commit
+       e0c92d5).
+     - The stream step's own check of empty masters. The block picture is
+       drawn from the merged GDS with the slices.
 
 2. Points without a failing case
 --------------------------------
@@ -242,8 +363,12 @@ They were taken into the plan as decisions:
   so in section 3.3.
 - The grant broadcast along about 900 um of spine may have little margin in
   RVT. A register stage halfway along the spine is allowed, which makes the
-  read latency 7 cycles.
+  read latency 7 cycles. The routed top misses it by 56.7 ps at SS to
+  slice 3 (run nilgai_rf-route-1), and no stage has been added.
 - The macros' 55 ps hold would need over a thousand hold buffers per slice,
-  so the macros are clocked early by useful skew instead.
+  so the macros are clocked early by useful skew instead. The routed slice
+  still holds 1,107 hold cells, 4.2% of its cell area (run
+  rf_slice-route-1).
 - SLVT repeaters and the arbiter may bring the top near the 25% SLVT limit.
-  The SLVT share is measured from the first placement.
+  The share was 0 of 145,146 cells over the top and its slices (run
+  nilgai_rf-checks-1).
