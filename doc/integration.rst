@@ -1,3 +1,7 @@
+.. ------------------------------------------------------------------
+.. integration.rst      Nilgai-RF outline, pins, sequences and hand-off views
+.. ------------------------------------------------------------------
+
 ===========================
 Nilgai-RF Integration Notes
 ===========================
@@ -13,16 +17,21 @@ and holds 320 KB. The chip sees only the top level. Its ports and their
 behaviour are specified in the Nilgai-RF Interface, and its sizes, budgets
 and floorplan in the Nilgai-RF Specification.
 
-The top has not yet been placed with the ten-bank slice, so the outline
-below is derived from the placed slice (250.83 x 128.25 um) by the rules of
-the top floorplan. The power figures rest on the planned macro power and
-are estimates. The hand-off LEF and the sign-off reports of a build carry
-the final figures.
+The outline below is that of the routed top (run nilgai_rf-route-1), built
+around the routed slice of 251.262 x 128.25 um. The power figures rest on
+the planned macro power and are estimates. The hand-off LEF and the
+sign-off reports of a build carry the final figures.
+
+The block is not yet signed off. The slice passes sign-off in layout,
+timing and decks. The routed top still misses setup on the R0 bank
+computation and hold on the write data and slice scan inputs, and its whole
+sign-off has not been run. The open items are listed in the Nilgai-RF
+Specification, section 13.
 
 2. Outline and pins
 -------------------
 
-The derived outline is 1,024.97 x 326.16 um. Slices 0 to 3 (lanes 0 to 15) form
+The outline is 1,025.406 x 326.160 um. Slices 0 to 3 (lanes 0 to 15) form
 the north row and slices 4 to 7 (lanes 16 to 31) the south row, with the
 spine between them. Each data pin lies on the die edge next to the slice
 that serves its lanes. The pin edges are listed below.
@@ -110,7 +119,7 @@ request ports are not ready while it runs.
 The block has one supply, ``VDD``, and one ground, ``VSS``, with no power
 domains. Both are pins on the M9 mesh that covers the whole block. The
 chip's ``VDD`` and ``VSS`` bumps must alternate on a 50 um pitch over the
-block, which gives about 20 x 6 bump sites on the derived outline. The
+block, which gives about 20 x 6 bump sites on the outline. The
 block's static drop is measured from these bumps, so the drop in the
 package and the bumps belongs to the chip.
 
@@ -126,8 +135,8 @@ all four phases.
 
 The block leaves a 40 x 40 um area free for the multiprocessor's thermal
 diode and process monitor. It is centred on the spine's centre line, 5/8 of
-the die width from the west edge, at (640.61, 163.08) um from the block's
-lower left corner on the derived outline. It holds no cells of the block and no
+the die width from the west edge, at (640.879, 163.08) um from the block's
+lower left corner. It holds no cells of the block and no
 block routing on M1 to M7. The block's M8 and M9 power mesh passes over it.
 The diode, the monitor and their wiring are placed by the chip. The block
 leaves no routing path from the keep-out to its edge, so the way these
@@ -136,20 +145,29 @@ devices connect must be settled with chip integration.
 7. Hand-off views
 -----------------
 
-``make handoff`` builds the hand-off views of both levels from a clean
-checkout and writes them under ``build/handoff/``. No view is committed.
-The views, for the top and for the slice, are listed below.
+``make handoff`` builds the stream and views of both levels and gathers them
+into ``build/handoff/``, one folder per level. It fails if any view is
+missing. ``build/handoff/MANIFEST.txt`` lists every view with the first 16
+hex digits of its SHA-256 and the build file it was copied from. No view is
+committed. The views are listed below.
 
-=========  ======================================  =================================================
-View       One for each                            Content
-=========  ======================================  =================================================
-GDS        level                                   Layout. The top's GDS contains the eight slices.
-LEF        level                                   Abstract with outline, pins and obstructions
-Liberty    level and corner (slow, fast, typ)      Timing view
-Netlist    level                                   Verilog of the routed design
-SPEF       level and corner (slow, fast, typ)      Extracted parasitics
-SDC        level and mode (``func``, ``shift``)    Constraints
-=========  ======================================  =================================================
+=======  ===========================================  ===========================================
+View     Slice (``rf_slice/``)                        Top (``nilgai_rf/``)
+=======  ===========================================  ===========================================
+GDS      ``rf_slice.gds``                             ``nilgai_rf.gds``, with the slices' layout
+LEF      ``rf_slice.lef``                             ``nilgai_rf.lef``
+Liberty  ``rf_slice_slow.lib``, ``_typ``, ``_fast``   ``nilgai_rf_slow.lib``, ``_typ``, ``_fast``
+Netlist  ``rf_slice.v``                               ``nilgai_rf.v``
+SPEF     ``rf_slice_slow.spef``, ``_typ``, ``_fast``  ``nilgai_rf.spef``
+SDC      ``rf_slice_func.sdc``, ``_shift``            ``nilgai_rf_func.sdc``, ``_shift``
+=======  ===========================================  ===========================================
+
+The top's GDS contains the layout of the eight slices, streamed in from the
+slice's own GDS. The stream step fails if a slice cell is still empty. The
+top has one SPEF from its final extraction. Its SDC is the one written with
+its views, or the project's own constraints where the flow has written none.
+The LEF is the abstract with outline, pins and obstructions, and the netlist
+is the Verilog of the routed design.
 
 The corners are slow (SS, 0.63 V, 100 C), fast (FF, 0.77 V) and typical
 (TT, 0.70 V). Each Liberty view is written in a session with one corner

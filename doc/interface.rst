@@ -1,3 +1,7 @@
+.. ------------------------------------------------------------------
+.. interface.rst        Nilgai-RF ports, handshakes and registers
+.. ------------------------------------------------------------------
+
 ===================
 Nilgai-RF Interface
 ===================
@@ -140,8 +144,12 @@ in this cycle, the first waiting port after the port that was marked last,
 in the fixed order 0 to 5 and wrapping from port 5 to port 0, is marked from
 the next cycle on. After the core reset the search starts at port 0. The
 marked port wins every conflict on the bank of its request, and rules 1 to 3
-still apply to it. The mark is cleared when the marked port stops waiting. A
-drop by rule 3 leaves the mark in place.
+still apply to it. The mark is cleared when the marked port's request is
+granted, with or without a bank access, or dropped by rule 1, or when no
+request of the marked port is decided in two consecutive cycles in which it
+holds the mark. Those idle cycles are counted from the first cycle of the
+mark, so a port can keep the mark for one cycle after it has stopped
+waiting. A drop by rule 3 leaves the mark in place.
 
 Because a waiting port stays a candidate whether or not it presents a
 request in the cycle of the search, every waiting port is marked after at
@@ -149,9 +157,10 @@ most five other ports. A port whose requests are dropped by rule 4 and
 presented again in the cycle after each drop is granted at the latest on
 its eleventh replay when only rule 4 drops requests. The protocol models
 show this bound to be tight at six ports, and give the bounds with map holds
-and out-of-range grants at fewer ports (Protocol Models, section 4). Replays dropped by rule 3 are not
-counted. The bound holds for the port, not for one request: a newer request
-of the same port that is granted first also ends the wait.
+and out-of-range grants at fewer ports (Nilgai-RF Protocol Models,
+section 4). Replays dropped by rule 3 are not counted. The bound holds for
+the port and not for one request, so a newer request of the same port that
+is granted first also ends the wait.
 
 3.3 Order of accesses
 ~~~~~~~~~~~~~~~~~~~~~

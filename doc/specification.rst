@@ -1,3 +1,7 @@
+.. ------------------------------------------------------------------
+.. specification.rst    Nilgai-RF design, sizes, budgets and status
+.. ------------------------------------------------------------------
+
 =======================
 Nilgai-RF Specification
 =======================
@@ -38,9 +42,10 @@ Ports                       4 reads and 2 writes of 1,024 bits, 1 reallocation
 Core clock                  943 ps at SS, 0.63 V, 100 C
 Read latency                6 cycles from take to data (limit 8)
 Macros                      80 ``fakeram_256x128`` and 80 ``fakeram7_64x28``
-Slice cells                 10,384 synthesized, 12,174 placed (runs rf_slice-place-2, -3)
-Slice outline               250.83 x 128.25 um at 52.4% (run rf_slice-place-3)
-Die outline                 1,024.97 x 326.16 um (derived, section 9.2)
+Slice cells                 10,364 at synthesis (run rf_slice-signoff-1)
+Slice outline               251.262 x 128.25 um at 52.96% (run rf_slice-signoff-1)
+Die outline                 1,025.406 x 326.160 um (run nilgai_rf-route-1)
+RTL freeze                  Commit 5b1abc7 (section 13)
 ==========================  ==================================================
 
 2. Storage organization
@@ -136,6 +141,13 @@ the division by B) is computed in R0. The banks that map operations hold in
 the next cycle are known in R0 (section 4.2), so the bank hold of each
 request is registered with it.
 
+The bank is found in R0 without an adder. The segment and the warp are each
+decoded to a one-hot of their residue modulo B, and the warp's residue
+rotates the segment's. The first form, a 7-bit add followed by a modulo by
+ten and the pairwise bank compare, missed setup by 319.4 ps in the routed
+top (run nilgai_rf-route-1). The path still misses after the change
+(section 11).
+
 A write granted in cycle t writes its bank at the end of cycle t+3, but its
 data was registered at the end of R0. Each write port's data therefore
 passes four registers in the slice, the first loaded at the end of R0 and
@@ -147,6 +159,39 @@ The read data register of each port is loaded in every cycle, with the bank
 word of a read of that port that reached R5, and with zero otherwise. Read
 data is therefore zero in every cycle without a response and for every read
 beyond the warp's allocation.
+
+3.1 Arbitration
+~~~~~~~~~~~~~~~
+
+The arbiter decides all six requests in R1 by the rules of the Nilgai-RF
+Interface, section 3.2. A request is dropped if its warp is group-stalled,
+granted without a bank access if it lies beyond the allocation, and dropped
+if a map operation holds its bank. Requests left on one bank are decided by
+the starvation mark and then by a rotating priority whose pointer advances
+by one port in every cycle.
+
+The mark bounds the wait of a port that keeps losing conflicts. A port is
+waiting from its first conflict loss until it is served or dropped by a
+group stall, or has been idle for two cycles. At most one port is marked, and
+the marked port wins every conflict on its bank. When the mark clears it is
+given out in the same cycle to the first waiting port after the port marked
+last, in fixed port order. Every waiting port is therefore marked after at
+most five others, whether or not it presents a request in the cycle of the
+search. The idle count of the marked port starts afresh when it receives
+the mark.
+
+The arbiter model gives a tight bound on the replays of a port that presents
+every dropped request again in the next cycle. With only bank conflicts
+dropping requests, the bound is 11 replays at six ports and 8 at five. At
+two, three and four ports, with map holds and out-of-range grants offered as
+well, it is 1, 5 and 7 (Nilgai-RF Protocol Models, section 4). The bound
+rests on a map operation holding its bank for exactly two cycles, so a
+change of that hold must be checked in the model again.
+
+Two earlier mark rules failed in the models. A mark given out only in a cycle
+that began without one let a port starve at three ports, and a mark given to
+the first conflict loser of the cycle let one starve at four and six ports.
+Both are listed in the Nilgai-RF Design Review.
 
 4. Reallocation
 ---------------
@@ -359,8 +404,15 @@ Phase            Rising edge in 5 ns   Chains  Clocks
 ===============  ====================  ======  ====================
 
 A slice holds 2,190 flops, stitched into 8 chains of 274 (run
-rf_slice-place-2). The top synthesized to 3,012 flops at B = 8 (run
-nilgai_rf-place-2), about 377 per chain. Both are within the limit of 500.
+rf_slice-place-2). The top's eight chains hold 3,738 flops, the longest 499,
+one under the limit of 500 (chain listing of the top placement at commit
+40d7808).
+
+The register port's 35 ``csr_clk`` flops are chained at the tail of top
+chain 64, behind the ``clk`` flops, so no chain passes from a ``csr_clk``
+flop into a ``clk`` flop. ``scan_out[64]`` is therefore timed against
+``csr_clk`` in ``func``. Left out of the chains, these flops had failed the
+floorplan check's scan coverage (run nilgai_rf-checks-1).
 
 8.2 BIST
 ~~~~~~~~
@@ -436,13 +488,20 @@ a 27.24 um data strip, 128.25 um in all. The outline of 250.83 x 128.25 um
 (32,168.9 um2) is at 51.5% from the synthesized area and at 52.4% once
 placed with taps and repair buffers (run rf_slice-place-3).
 
+Neighbouring macro pairs are then set two sites (0.108 um) apart. Abutted,
+the M4 supply pins at one bank's edge lie 20 nm from the next bank's M4
+obstruction, under the 72 nm that wide metal needs. The four gaps widen the
+slice to 251.262 um. The routed slice measures 251.262 x 128.25 um
+(32,224.4 um2) for die and core alike, at 52.96% utilization as the
+sign-off placement check counts it (run rf_slice-signoff-1).
+
 9.2 Die outline
 ~~~~~~~~~~~~~~~
 
-The top has not yet been placed with the ten-bank slice, so the die below
-is derived from the slice outline by the rules of the top floorplan. The
-die of the top placements at B = 8 was 818.42 x 324.00 um (run
-nilgai_rf-place-1).
+The die is derived from the slice outline by the rules of the top
+floorplan, and the routed top has exactly this outline (run
+nilgai_rf-route-1). The die of the top placements at B = 8 was
+818.42 x 324.00 um (run nilgai_rf-place-1).
 
 Slice columns are placed on a 1.728 um grid, a common multiple of the site
 and of the M3, M5 and M7 pitches, so every copy keeps its pins on track. The
@@ -454,17 +513,22 @@ tracks per um on average), with half again for repeaters, which gives
 12.59 um. A 2.16 um margin at the north and south edges comes from rounding
 2 um up to rows. The derivation is given below.
 
-==============  ===================================  ===========
-Dimension       Derivation                           Value
-==============  ===================================  ===========
-Column pitch    250.83 + 4, rounded up to 1.728 um   255.744 um
-Channel         255.744 - 250.83                     4.914 um
-Spine           40 + 2 x 12.59, rounded up to rows   65.34 um
-Width           2 x 3.456 + 3 x 255.744 + 250.83     1,024.97 um
-Height          2 x 2.16 + 2 x 128.25 + 65.34        326.16 um
-Area            1,024.97 x 326.16                    0.334 mm2
-Macro share     8 x 14,922.6 / 334,306               35.7%
-==============  ===================================  ===========
+==============  ====================================  ============
+Dimension       Derivation                            Value
+==============  ====================================  ============
+Column pitch    251.262 + 4, rounded up to 1.728 um   255.744 um
+Channel         255.744 - 251.262                     4.482 um
+Spine           40 + 2 x 12.59, rounded up to rows    65.34 um
+Width           2 x 3.456 + 3 x 255.744 + 251.262     1,025.406 um
+Height          2 x 2.16 + 2 x 128.25 + 65.34         326.160 um
+Area            1,025.406 x 326.160                   0.334 mm2
+Macro share     8 x 14,922.6 / 334,446                35.7%
+Slice share     8 x 32,224.4 / 334,446                77.1%
+==============  ====================================  ============
+
+The core equals the die. The routed top holds 30,050 cells in 4,204.1 um2
+(run nilgai_rf-route-1), 5.5% of the 76,652 um2 outside the slices, so
+slices and cells together take 78.3% of the die.
 
 The slices' origins are at x = 3.456, 259.200, 514.944 and 770.688 um. The
 south row spans y = 2.16 to 130.41 um, the spine y = 130.41 to 195.75 um and
@@ -477,8 +541,8 @@ The 40 x 40 um keep-out of the multiprocessor's thermal diode and process
 monitor is centred on the spine's centre line, 5/8 of the die width from the
 west edge. It carries a placement blockage and routing blockages on M1 to
 M7, and M8 and M9 pass over it. The grant trunk divides around it. On the
-derived die its centre is at (640.61, 163.08) um and it spans x = 620.61 to
-660.61 um and y = 143.08 to 183.08 um.
+die its centre is at (640.879, 163.08) um and it spans x = 620.879 to
+660.879 um and y = 143.08 to 183.08 um.
 
 A slice's control pins lie in a window at the west end of its control edge
 that ends 10 um short of the keep-out as seen from slices 2 and 6, which
@@ -488,10 +552,11 @@ window limit in slice-local x is
    5/8 (2e + 3p + w) - 20 - 10 - (e + 2p) = 5/8 w - p/8 + e/4 - 30
    = 5/8 w - p/8 - 29.14 um.
 
-This gives 95.67 um for the ten-bank slice and 70.25 um for the first
-slice of 199.8 um (p = 203.904 um). The window ends at 70 um, which holds
-for both. The last control pin lies at 69.9 um of slice x (run
-rf_slice-place-3), 25.7 um short of the limit at ten banks.
+This gives 95.935 um for the 251.262 um slice and 70.25 um for the first
+slice of 199.8 um (p = 203.904 um). The slice flow derives the window end
+from the same column pitch and keep-out. In the routed slice the last
+control pin lies at 94.806 um of slice x, 1.13 um short of the limit (run
+nilgai_rf-checks-1).
 
 9.4 Pins
 ~~~~~~~~
@@ -501,7 +566,7 @@ are on the west edge, 241 pins over 326 um (1.4 um apart on average). Lanes
 0 to 15 of the six data buses and the scan ports of slices 0 to 3 are on the
 north edge, and lanes 16 to 31 with the scan ports of slices 4 to 7 on the
 south edge, 3,136 pins on each edge over 1,025 um. A slice's data edge
-carries 768 data pins over 250.83 um, 0.33 um apart on average, which is
+carries 768 data pins over 251.262 um, 0.33 um apart on average, which is
 about seven M5 tracks of 0.048 um.
 
 10. Power grid
@@ -512,8 +577,14 @@ macros, the channels and both strips, because the data strip draws about
 2 mW (estimate), which straps over the macros alone would carry too far.
 The top routes signals on M1 to M7, and M7 also carries the vias from M8
 down to the slices' M6 straps. M8 and M9 form a mesh over the whole die,
-fed at VDD and VSS bumps that alternate on a 50 um pitch. The derived die
-holds about 20 x 6 bump sites.
+fed at VDD and VSS bumps that alternate on a 50 um pitch. The die holds
+about 20 x 6 bump sites.
+
+The slice's M5 straps are at a 2.7 um pitch. At twice that pitch the first
+routed slice dropped 1.21% at the map macros, over the slice's 1.0% share
+(run rf_slice-route-1). At 2.7 um the slice's sign-off drop is 0.66% on
+``VDD`` and 0.64% on ``VSS`` (run rf_slice-signoff-1). The top's own drop
+has not been run by sign-off.
 
 The macro power is taken as 2.5 mW for each ``fakeram_256x128`` and 0.3 mW
 for each ``fakeram7_64x28`` accessed in every cycle, scaled by the access
@@ -529,6 +600,11 @@ Macro                  Full rate   At 0.6 of cycles      Per slice  Block
 ``fakeram7_64x28``     0.3 mW      0.18 mW               1.8 mW     14.4 mW
 Total                                                    16.8 mW    134.4 mW
 =====================  ==========  ====================  =========  =========
+
+The slice's sign-off power run gave 74.9 mW per slice in the testbench
+workload, 61.8 mW of it in the macros (run rf_slice-signoff-1). That figure
+comes from the power check's own macro model, not from the per-access
+figures above, and the two have not been reconciled.
 
 In ``shift`` the macros are disabled, and the power comes from the flops
 and the clock trees of all four phases. Shift-mode power and drop are taken
@@ -563,27 +639,98 @@ The macros' clock to output is 240 ps (derated) and their setup 55 ps. The
 macros have a typical view only, so these figures are estimates. The R5
 budget takes the read data register's setup as no larger than the macro's,
 which is conservative. The grant broadcast of R2 crosses the spine to the
-farthest slice column in one cycle, about 1,000 um on the derived die. A
+farthest slice column in one cycle, about 1,000 um on the die. A
 register stage halfway along the spine is allowed if it does not close,
-which makes the read latency 7 cycles. At the second top placement (B = 8,
-slices timed by a placeholder view, so an estimate) the stall outputs had
-+72.6 ps and the grant broadcast +49.7 ps (run nilgai_rf-place-2).
+which makes the read latency 7 cycles.
+
+The routed top was timed by the flow with extracted parasitics (run
+nilgai_rf-route-1). The results at SS are listed below. They come before the
+RTL freeze and are not sign-off figures.
+
+=================================  ==========  ==================================
+Path                               Slack       Note
+=================================  ==========  ==================================
+Port register to ``*_stall`` pin   +10.9 ps
+Grant broadcast                    -56.7 ps    To slice 3
+R0 bank computation                -319.4 ps   Decode of the RTL before freeze
+Straight slice inputs, hold        -77.0 ps    -36.4 ps at FF
+=================================  ==========  ==================================
+
+The R0 bank computation was rewritten at freeze (section 3), and the path
+still misses setup. A later build of the frozen RTL, routed but not yet
+recorded as a run, reports -272.8 ps at SS from ``wr_req_reg[11]`` to the
+pairwise bank match. Part of the miss comes from the clock tree, because
+the input delay counts from a reference register late in a tree of about
+900 ps while the capture register is early (run nilgai_rf-cts-1).
+
+The write data and slice scan inputs run straight from the pins to the
+slices, whose own clock insertion of 303 to 502 ps at SS leaves them a
+window shorter than the skew between corners. Both misses are open
+(section 13).
 
 Hold is checked at FF with 8 ps of uncertainty. The macros need 55 ps of
 hold on every input at every corner (50 ps in a typical-only view, derated),
 on about 1,700 inputs per slice. The macros are clocked ahead of the
 registers that launch into them, by useful skew on their clock pins, instead
 of a hold buffer on each input. R4 and R5 have over 300 ps of setup margin
-to pay for it (+374.9 ps and +306.1 ps in run rf_slice-place-2).
+to pay for it (+374.9 ps and +306.1 ps in run rf_slice-place-2). With the
+macros clocked two tree stages ahead, the slice meets sign-off setup by
+21.0 ps and hold by 8.4 ps (run rf_slice-signoff-1).
 
 12. Verification
 ----------------
 
 The reallocation and replay rules are model-checked in Murphi, in a message
-model and a pipeline model, at the smallest size at which requests collide.
+model, a pipeline model and an arbiter model, at the smallest size at which
+requests collide.
 A transaction-level reference model in SystemVerilog serves the
 testbench's scoreboard. Both macros are simulated with the project's own
 models, in which a write replaces the word and a read with the chip enable
 low gives X, because the kit's model of ``fakeram_256x128`` merges a write
 into the old word and ``fakeram7_64x28`` has no model. These models are named
 to sign-off as the macros' models.
+
+13. RTL freeze
+--------------
+
+The RTL was frozen at commit 5b1abc7, the last change to the RTL. From then
+on an RTL change needs a reason from a report, a review or a failing test,
+given in its commit. The sign-off coverage and mutant checks measured the
+frozen RTL as listed below.
+
+=========  ==========  =========  ===============
+Level      Lines       Branches   Mutants caught
+=========  ==========  =========  ===============
+top        99.85%      98.46%     27 of 30
+slice      100%        100%       25 of 30
+=========  ==========  =========  ===============
+
+The slice's 100% is 178 of 178 lines and 60 of 60 branches. Its mutant score
+is below the bar of 26 and is open. The three surviving kinds are the BIST
+compare and fill logic, which differs only on a faulty memory, a bank chip
+enable stuck high, which shows only while idle or in test mode, and a lost
+reset of one bank's R3 valid. The netlist BIST simulation with a stuck
+macro bit covers the failure path of the first.
+
+The outlines of both levels at freeze are listed below. Die and core are the
+same at both levels.
+
+=============  ======================  ============  ====================
+Level          Die and core            Utilization   Run
+=============  ======================  ============  ====================
+``rf_slice``   251.262 x 128.25 um     52.96%        rf_slice-signoff-1
+``nilgai_rf``  1,025.406 x 326.160 um  78.3%         nilgai_rf-route-1
+=============  ======================  ============  ====================
+
+The slice's figure is that of the sign-off placement check. The top's is
+derived from its run, with the eight slices and its own cells over the die
+(section 9.2).
+
+The slice passes sign-off in layout, timing and decks (run
+rf_slice-signoff-1). The open items at freeze are listed below.
+
+- The R0 bank computation misses setup at SS (section 11).
+- The straight write data and slice scan inputs miss hold, because of the
+  slices' clock insertion (section 11).
+- The slice's mutant score is 25 of 30 against a bar of 26.
+- The whole sign-off has not been run on a routed top.
