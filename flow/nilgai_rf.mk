@@ -208,8 +208,8 @@ TOP_SIGNOFF_OUT := $(TOP_ROOT)/build/signoff/nilgai_rf
 
 $(TOP_SIGNOFF_OUT)/report.json: $(TOP_OUT)/final.gds $(TOP_OUT)/final.def $(TOP_OUT)/synth.v \
                                 $(TOP_ROOT)/signoff/nilgai_rf.toml
-	@while pgrep -f "signoff run .*--out" > /dev/null && ! pgrep -f "signoff run .*--only" > /dev/null; do sleep 60; done
-	cd $(TOP_ROOT) && signoff run signoff/nilgai_rf.toml --out $(TOP_SIGNOFF_OUT) \
+	@while ps -eo args | grep "signoff.cli" | grep " run " | grep -v -e "--only" -e "--early" -e grep | grep -q .; do sleep 60; done
+	cd $(TOP_ROOT) && signoff run signoff/nilgai_rf.toml -j $(THREADS) --out $(TOP_SIGNOFF_OUT) \
 	  > $(TOP_LOGS)/signoff.log 2>&1 || { tail -40 $(TOP_LOGS)/signoff.log; exit 1; }
 	@tail -40 $(TOP_LOGS)/signoff.log
 

@@ -220,6 +220,49 @@ dict for {chain names} $chains {
 close $order
 close $listing
 stitch_scan_chains $results/scan_order.csv scan_in scan_out scan_en
+
+# Synthesis drove the tied-off chain outputs through buffers from one tie
+# cell. The ports now hang on the chains, so those buffers, the tie and
+# their nets go, or the netlist would show each port with two drivers.
+proc remove_dead_driver {net} {
+  if {[llength [$net getBTerms]]} { return 0 }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      return 0
+    }
+  }
+  if {$driver eq "" || ![string match {[BT][UI][FE]*} [[$driver getMaster] getName]]} { return 0 }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  set removed 1
+  foreach input $inputs {
+    incr removed [remove_dead_driver $input]
+  }
+  return $removed
+}
+set tied_outputs {}
+foreach net [$block getNets] {
+  if {[string match {scan_out\[*} [$net getName]]} {
+    lappend tied_outputs [$net getName]
+  }
+}
+set dead_cells 0
+foreach name $tied_outputs {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    incr dead_cells [remove_dead_driver $net]
+  }
+}
+puts "scan stitch: $dead_cells tie-off cells removed from the chain outputs"
 global_connect
 
 global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY) \
