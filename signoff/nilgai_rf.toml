@@ -27,6 +27,9 @@ sdc  = ["constraints/nilgai_rf/shift.sdc"]
 # Clocks and ports beyond the specification's
 # ------------------------------------------------------------------------------
 
+[timing]
+depth_derates = "the slice's timing views carry the slice's own 5% early and late derates in their arcs, so the top sets a derate of 1.0 on the rf_slice cell and derates everything else by 5%"
+
 # shift_ph0 forwarded to the tester
 [[timing.clock]]
 name           = "test_ph0_out"
@@ -123,6 +126,23 @@ reason = "test controls change only while the clocks are stopped or the design i
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
+
+# BIST_CTRL takes bit 0 of a write, and the counters clear on any write, so
+# the other bits of the write data are never read.
+[[allow]]
+what   = "unread_input"
+names  = [
+  "csr_wdata[1]", "csr_wdata[2]", "csr_wdata[3]", "csr_wdata[4]",
+  "csr_wdata[5]", "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]",
+  "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]",
+  "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]",
+  "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]",
+  "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]",
+  "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]",
+  "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"
+]
+reason = "only BIST_CTRL bit 0 is written; RANGE_READS, RANGE_WRITES and ALLOC_ERRORS clear on any write and every other register is read-only"
+
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
