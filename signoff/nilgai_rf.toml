@@ -124,7 +124,7 @@ from   = ["test_mode", "scan_en"]
 reason = "test controls change only while the clocks are stopped or the design is in reset"
 
 # ------------------------------------------------------------------------------
-# Scan
+# Netlist
 # ------------------------------------------------------------------------------
 
 # BIST_CTRL takes bit 0 of a write, and the counters clear on any write, so
@@ -143,6 +143,9 @@ names  = [
 ]
 reason = "only BIST_CTRL bit 0 is written; RANGE_READS, RANGE_WRITES and ALLOC_ERRORS clear on any write and every other register is read-only"
 
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
