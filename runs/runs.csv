@@ -16,3 +16,11 @@ rf_slice-place-4,rf_slice,place,61.4,0.0,-5.7,,,32224.4,a7fd09d,B=10; 251.262 x 
 rf_slice-cts-1,rf_slice,cts,-3.0,-3.0,9.2,,,32168.9,a554942,working tree; macro clock pins moved up the tree without their own buffers: bank setup -184 ps before repair; 3643 hold cells without delay cells; rejected
 rf_slice-route-1,rf_slice,route,1.0,0.0,9.1,0,0,32224.4,ebbf89b,first routed slice; macro clock buffers two tree stages up; 1335 hold cells; sign-off timing passes; drop 1.21% fails
 rf_slice-route-2,rf_slice,route,34.9,0.0,5.6,0,0,32224.4,a7fd09d,M5 straps at 2.7 um; 1107 hold cells (4.2% of cell area); sign-off func +21.0/+8.4 ps and shift +76.9/+8.4 ps; drop 0.66%
+nilgai_rf-place-4,nilgai_rf,place,-162.5,-3548.2,-7.2,,,4529.3,53742a6,RTL 5b1abc7 (19370 cells; 3748 registers); register-port flops at the tail of chain 64; 3738 flops in 8 chains (longest 499); ideal clocks; stall +62.4 ps; grant broadcast +204.0 ps
+nilgai_rf-cts-2,nilgai_rf,cts,-294.2,-34445.4,-64.0,,,4658.7,53742a6,tree as in cts-1: slice pins 680 ps and top registers 1082 ps mean at slow; hold -40.7 fast; stall +10.9 ps; grant broadcast +3.5 ps
+nilgai_rf-groute-3,nilgai_rf,groute,-306.6,-40151.6,-69.7,304 edges,,4718.1,53742a6,hold -53.9 fast; stall +5.5 ps; grant broadcast -59.4 ps; worst hold is rd_rsp_data from slices 3 and 7
+nilgai_rf-place-5,nilgai_rf,place,-152.6,-3760.3,-8.6,,,4545.9,5a5539a,place-4 after synthesis with the slice arcs derated by 1.0; ideal clocks; stall +61.7 ps; grant broadcast +199.4 ps
+nilgai_rf-cts-3,nilgai_rf,cts,-303.1,-24330.9,-43.4,,,4133.1,5a5539a,clock wires estimated as M6 behind the tree; delays per slice pair chose none; hold -29.8 slow; stall +29.2 ps; grant broadcast +8.9 ps
+nilgai_rf-groute-4,nilgai_rf,groute,-274.5,-56839.9,-75.2,903 edges,,4186.5,5a5539a,clock trunks on M6-M7; delays set again: one buffer behind the pair 2 mux; hold -25.3 fast; stall +55.3 ps; grant broadcast -127.6 ps (slices 3 and 7)
+nilgai_rf-route-2,nilgai_rf,final,-272.8,-41592.4,-84.8,0,0,4186.5,5a5539a,extracted; fast setup +58.3 ps; fast hold -20.3 ps; stall +62.7 ps; grant broadcast -48.6 ps; mean arrival 1046.6 ps slow and 542.8 ps fast; slice pins 599 to 655 ps slow; 28990 cells; whole sign-off started but unfinished: DRC at 45 of 680 windows; structure and gatesim fail; func SS -265.9/-2.6 ps and shift SS -563.3/-334.4 ps
+nilgai_rf-route-3,nilgai_rf,final,-281.2,-44065.5,-92.8,0,0,3916.8,9598d56,route-2's flow with the nine tie-off cells of scan_out[64] to [71] removed at placement; extracted; fast setup +55.3 ps; fast hold -30.6 ps; stall +21.4 ps; grant broadcast -77.9 ps; 28002 cells; the database that make builds now
