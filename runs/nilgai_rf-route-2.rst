@@ -140,9 +140,9 @@ to the flow.
 ===========
 
 The whole sign-off of route-2 started once the slice's whole run had ended
-(its verdict was FAIL). It had not finished when this record was written,
-so it gave no verdict. DRC cuts the top into 680 windows, and 45 of them
-had been checked after 30 minutes. The checks that had ended are listed
+(its verdict was FAIL). DRC cuts the top into 680 windows, and 66 of them
+had been checked after 40 minutes, so the run was stopped after 70 minutes
+without a verdict rather than hold the machine's one whole run for hours. The checks that had ended are listed
 below.
 
 ================  ======  ==========================================================
@@ -182,12 +182,14 @@ which equivalence proves equal to the RTL:
    ERROR cycle 1656: arbitration differs from the rotating priority and mark:
    port 2 bank 4 rules 1000 stall 0; port 3 bank 4 rules 1000 stall 1; ...
 
-The slow corner's timing tables had been written by then:
+The timing tables of three corners had been written by then:
 
 .. code-block:: text
 
    func  SS  worst max -0.265943   u_request_ports.port_same_bank[29]$_DFF_P_/D  from wr_req_reg[11]
    func  SS  worst min -0.002636   u_request_ports.port_bank[9]$_DFF_P_/D        from rd_req_reg[2]
+   func  FF  worst max +0.059430   u_request_ports.port_same_bank[29]$_DFF_P_/D  from wr_req_reg[11]
+   func  FF  worst min -0.029600   u_slice6/wr_data0[126]                        from wr_req_data0[894]
    shift SS  worst max -0.563288   scan_out[24]                                  from u_slice3/scan_out[0]
    shift SS  worst min -0.334442   u_slice4/wr_data0[126]                        from wr_req_data0[638]
 
@@ -223,7 +225,7 @@ the write data bits listed, reads:
   the same trunk.
 - Shift mode: the tester window and the slices' shift phases (hold -334 ps,
   setup -563 ps), never repaired by the flow.
-- DRC and the rest of the whole sign-off (timing at FF and TT, power, IR,
-  routing) had not ended, so there is no verdict. A whole top run needs
+- DRC and the rest of the whole sign-off (timing at TT, power, IR,
+  routing) had not ended when the run was stopped, so there is no verdict. A whole top run needs
   several hours for DRC alone at the present window count.
 - The top's levels check cannot pass while the slice's whole run fails.
