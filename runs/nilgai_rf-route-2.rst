@@ -19,6 +19,7 @@ the slow and fast corners.
 Run                Commit    Change
 =================  ========  ==================================================
 place-4            53742a6   new RTL; register-port flops in chain 64
+place-5            5a5539a   synthesized again with the slice derate below
 cts-2, groute-3    53742a6   tree and global route as before
 cts-3, groute-4    5a5539a   slice arcs not derated twice, M6-M7 clock trunks,
                              clock delays per slice pair
@@ -30,16 +31,18 @@ route-3            9598d56   tie-off cells of the top chain outputs removed
 ============
 
 The R0 bank computation still sets the worst path. With ideal clocks and the
-472 ps input budget it misses by 152.6 ps, against 176.9 ps in place-3c, in
-18 gates from ``wr_req_reg[11]`` to ``u_request_ports.port_same_bank[11]``.
-The stall outputs (DR-8) meet with 61.7 ps and the grants with 199.4 ps.
+472 ps input budget it misses by 162.5 ps in place-4 and 152.6 ps in place-5,
+against 176.9 ps in place-3c, in about 18 gates from ``wr_req_reg`` to
+``u_request_ports.port_same_bank``. The stall outputs (DR-8) meet with
+61.7 ps and the grants with 199.4 ps in place-5.
 
 The 35 ``csr_clk`` flops of the register port now form the tail of chain 64,
 behind the core flop ``u_csr_port.rdata_q[0]``. A chain may cross from
 ``clk`` into ``csr_clk``, where the func constraints bound every path by one
-core period, but never back. The chain ends on ``csr_rdata_q[29]``, not on a
-synchronizer stage, and ``scan_out[64]`` is timed against ``csr_clk``. The
-floorplan check reads:
+core period, but never back. The tail is ordered by distance from
+``csr_rdata_q[0]`` and may not end on a synchronizer's first stage (it ends
+on ``csr_ack_q`` in route-3), and ``scan_out[64]`` is timed against
+``csr_clk``. The floorplan check of place-4 reads:
 
 .. code-block:: text
 
@@ -92,10 +95,10 @@ cts-3, groute-4                           -274.5    -75.2     -25.3     -127.6
 
 Clocking the 840 grant registers one tree level early was judged at the
 tree. It loaded the buffers of that level and put the mean arrival 47 ps
-later (1128.8 ps), so the grants lost 75 ps and it was dropped. A
-buffer at the clk pin changed the tree by under 5 ps. The M6-M7 trunks make
-the far slices about 50 ps earlier, which only pays once the delays are set
-again at global route.
+later (1128.8 ps), so the grants lost 75 ps and it was dropped. A buffer at
+the clk pin changed the tree's latency by under 5 ps. The M6-M7 trunks alone
+moved the far slices' clock earlier against the top's registers, which
+pays only once the delays are set again at global route.
 
 The straight paths cannot all be met by clock delay alone. At slices 3 and 7
 the write data hold at the fast corner wants the top's registers later and
@@ -142,8 +145,8 @@ to the flow.
 The whole sign-off of route-2 started once the slice's whole run had ended
 (its verdict was FAIL). DRC cuts the top into 680 windows, and 66 of them
 had been checked after 40 minutes, so the run was stopped after 70 minutes
-without a verdict rather than hold the machine's one whole run for hours. The checks that had ended are listed
-below.
+without a verdict rather than hold the machine's one whole run for hours.
+The checks that had ended are listed below.
 
 ================  ======  ==========================================================
 Check             Result  Items
@@ -151,7 +154,7 @@ Check             Result  Items
 lock, size        PASS
 design            PASS    14 of 14
 equiv             PASS    6 of 6 (852 s)
-crossings         PASS    10 of 10, chain 64's crossing into csr_clk included
+crossings         PASS    10 of 10
 rtl, placement    PASS    6 of 6, 4 of 4
 coverage, bench   PASS    3 of 3, 16 of 16
 lvs               PASS    7 of 7
@@ -195,8 +198,9 @@ The timing tables of three corners had been written by then:
 
 Sign-off's func hold at the slow corner is far better than the flow's own
 -84.8 ps. In shift the tester window counts from ``test_ph0_out``, which
-leaves its pin about 1 ns before the slices' registers see their phase. The
-flow times func alone, so shift was never repaired.
+leaves its pin well ahead of the slices' registers: their pins sit about
+0.65 ns down the top's tree and the registers 0.3 to 0.4 ns further inside.
+The flow times func alone, so shift was never repaired.
 
 route-3 is the database that the make targets now build, with the nine
 cells removed. Placement and everything after it moved, and its extracted
@@ -226,6 +230,7 @@ the write data bits listed, reads:
 - Shift mode: the tester window and the slices' shift phases (hold -334 ps,
   setup -563 ps), never repaired by the flow.
 - DRC and the rest of the whole sign-off (timing at TT, power, IR,
-  routing) had not ended when the run was stopped, so there is no verdict. A whole top run needs
-  several hours for DRC alone at the present window count.
+  routing) had not ended when the run was stopped, so there is no verdict.
+  A whole top run needs several hours for DRC alone at the present window
+  count.
 - The top's levels check cannot pass while the slice's whole run fails.
