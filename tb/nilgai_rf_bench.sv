@@ -1119,7 +1119,7 @@ module nilgai_rf_bench
   endtask
 
   // ================================================================
-  // Shared helpers of the runs
+  // Shared tasks of the runs
   // ================================================================
   // Write every register of warps [low, high] below their allocation.
   task automatic fill_warps(int low, int high);
