@@ -22,6 +22,9 @@ EQUIV ?= eqcheck
 
 RUN_SYNTH = SYNTH_THREADS=$(THREADS) $(SYNTH) $(TOOLS_DIR)/synth.tcl
 
+# $(call check_synth,log): fails on constraint lines that synthesis skipped
+check_synth = $(TOOLS_DIR)/synth_log_check.sh $(1)
+
 # ------------------------------------------------------------------------------
 # Layout: $(call run_pnr,script,log), $(call run_pnr_threads,script,log,threads)
 # ------------------------------------------------------------------------------
