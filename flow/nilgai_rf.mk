@@ -20,6 +20,8 @@ TOP_SOURCES ?= $(TOP_ROOT)/rtl/nilgai_rf_pkg.sv \
                $(TOP_ROOT)/rtl/slice/rf_slice.sv \
                $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv))
 TOP_SDC     ?= $(TOP_ROOT)/constraints/nilgai_rf/func.sdc
+TOP_SYNTH_SDC ?= $(TOP_ROOT)/constraints/nilgai_rf/synth.sdc
+SDC_HELPER_DIR ?= /opt/signoff
 TOP_PARAMS  ?= NUM_BANKS=10
 TOP_SDC_ALL := $(wildcard $(TOP_ROOT)/constraints/nilgai_rf/*.sdc)
 
@@ -83,7 +85,7 @@ TOP_VIEWS      := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
 TOP_LAYOUT_SET := $(TOP_VT) $(TOP_DONT_USE) $(TOP_PLACE_DENSITY) $(TOP_MAX_WIRE) $(TOP_TRUNK_LAYERS)
 
 $(eval $(call top_stamp,placeholder,$(TOP_ROOT)/flow/scripts/top_abstract.py $(wildcard $(SLICE_ABSTRACT)),$(PLACEHOLDER_WINDOW) $(TOP_BANKS)))
-$(eval $(call top_stamp,synth,$(TOP_SOURCES) $(TOP_SDC_ALL) $(TOP_SLICE_LIB) $(TOP_ROOT)/tools/synth.tcl,$(TOP_PARAMS) $(TOP_VT) $(TOP_DONT_USE),$(TOP_SLICE_LIB)))
+$(eval $(call top_stamp,synth,$(TOP_SOURCES) $(TOP_SDC_ALL) $(TOP_SLICE_LIB) $(TOP_ROOT)/tools/synth.tcl,$(TOP_PARAMS) $(TOP_VT) $(TOP_DONT_USE) $(notdir $(TOP_SYNTH_SDC)),$(TOP_SLICE_LIB)))
 $(eval $(call top_stamp,floorplan,$(TOP_OUT)/synth.v $(TOP_SDC_ALL) $(TOP_VIEWS) $(TOP_FLOW_FILES) $(addprefix $(TOP_ROOT)/flow/top/,floorplan.tcl pins.tcl pdn.tcl),$(TOP_LAYOUT_SET),$(TOP_OUT)/synth.v $(TOP_SLICE_LEF)))
 TOP_LATE_FILES := $(TOP_FLOW_FILES) $(TOP_ROOT)/flow/top/report.tcl $(TOP_ROOT)/flow/top/balance.tcl $(TOP_SLICE_LIB) $(TOP_SLICE_FAST)
 $(eval $(call top_stamp,cts,$(TOP_OUT)/2_place.odb $(TOP_SDC_ALL) $(TOP_LATE_FILES) $(TOP_ROOT)/flow/top/cts.tcl,$(TOP_LAYOUT_SET),$(TOP_OUT)/2_place.odb))
@@ -123,13 +125,13 @@ $(TOP_OUT)/rf_slice_access.lef: $(SLICE_ABSTRACT) $(TOP_ROOT)/flow/scripts/top_s
 
 $(TOP_OUT)/synth.v: $(TOP_STAMPS)/synth.sum
 	@mkdir -p $(TOP_LOGS)
-	@test -f $(TOP_SDC) || { echo "missing constraints $(TOP_SDC)"; exit 1; }
+	@test -f $(TOP_SYNTH_SDC) || { echo "missing constraints $(TOP_SYNTH_SDC)"; exit 1; }
 	SYNTH_TOP=nilgai_rf SYNTH_NETLIST=$@ SYNTH_REPORTS=$(TOP_OUT)/reports \
 	SYNTH_STAGES=$(TOP_OUT)/stages SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_PARAMS="$(TOP_PARAMS)" \
 	SYNTH_LIBS="$(TOP_LIBS)" SYNTH_MACRO_LIBS="$(TOP_SLICE_LIB)" SYNTH_BLACKBOXES=rf_slice \
-	SYNTH_SDC=$(TOP_SDC) SYNTH_DONT_USE="$(TOP_DONT_USE)" $(RUN_SYNTH) > $(TOP_LOGS)/synth.log 2>&1 \
-	  || { tail -20 $(TOP_LOGS)/synth.log; exit 1; }
-	@grep -E "FLOW-040|FLOW-042|FLOW-046" $(TOP_LOGS)/synth.log || true
+	SYNTH_SDC=$(TOP_SYNTH_SDC) SYNTH_SDC_DIRS="$(SDC_HELPER_DIR)" SYNTH_DONT_USE="$(TOP_DONT_USE)" \
+	$(RUN_SYNTH) > $(TOP_LOGS)/synth.log 2>&1 || { tail -20 $(TOP_LOGS)/synth.log; exit 1; }
+	@$(call check_synth,$(TOP_LOGS)/synth.log)
 
 $(TOP_OUT)/1_floorplan.odb $(TOP_OUT)/1_floorplan.def &: $(TOP_STAMPS)/floorplan.sum
 	@mkdir -p $(TOP_LOGS)

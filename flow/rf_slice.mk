@@ -122,7 +122,7 @@ $(SLICE_OUT)/synth.v: $(STAMPS)/synth.sum
 	SYNTH_LIBS="$(SLICE_LIBS)" SYNTH_MACRO_LIBS="$(SLICE_MACRO_LIBS)" SYNTH_SDC=$(SLICE_SDC) \
 	SYNTH_DONT_USE="$(SLICE_DONT_USE)" SYNTH_SDC_DIRS="$(SDC_HELPER_DIR)" $(RUN_SYNTH) > $(LOGS)/synth.log 2>&1 \
 	  || { tail -20 $(LOGS)/synth.log; exit 1; }
-	@grep -E "FLOW-040|FLOW-042" $(LOGS)/synth.log || true
+	@$(call check_synth,$(LOGS)/synth.log)
 
 $(SLICE_OUT)/1_floorplan.odb: $(STAMPS)/floorplan.sum
 	@mkdir -p $(LOGS)
