@@ -119,8 +119,8 @@ below.
 =====  ==========  =============================================================
 Stage  Place       Work
 =====  ==========  =============================================================
-R0     top, west   Request registered with its bank one-hot, field, row, range check, group-stall bit, bank hold and pairwise bank matches, all computed from the pins. Write data into the slice's first data register.
-R1     top, west   Conflicts, starvation mark and rotating priority. Grant registers loaded, ``*_stall`` driven.
+R0     top, west   Request registered with its bank one-hot, field, row, range check and group-stall bit, all computed from the pins. Write data into the slice's first data register.
+R1     top, west   Bank hold and pairwise bank matches, conflicts, starvation mark and rotating priority. Grant registers loaded, ``*_stall`` driven.
 R2     spine       Grant bundles travel to the grant registers of all eight slices.
 R3     slice       Map macro read at the warp's entry.
 R4     slice       Field select gives the row. Bank read or write. Map write of a map operation.
@@ -138,8 +138,10 @@ the port registers through the arbiter to the ``*_stall`` pins has about
 300 ps of logic once clock to output, OCV and the pin buffer are paid, so
 every result that depends on one request alone (including the modulo and
 the division by B) is computed in R0. The banks that map operations hold in
-the next cycle are known in R0 (section 4.2), so the bank hold of each
-request is registered with it.
+the next cycle are known in R0 (section 4.2) and registered at its end. R1
+compares each request's bank one-hot with them and with the other five
+requests' banks, which takes three gates and keeps the compares off the pin
+paths of R0.
 
 The bank is found in R0 without an adder. The segment and the warp are each
 decoded to a one-hot of their residue modulo B, and the warp's residue

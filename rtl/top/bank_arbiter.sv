@@ -12,10 +12,9 @@ module bank_arbiter
 
   // Port registers
   input  logic [REQ_PORTS-1:0]           port_valid,
-  input  logic [REQ_PORTS*REQ_PORTS-1:0] port_same_bank,
+  input  logic [REQ_PORTS*NUM_BANKS-1:0] port_bank,
   input  logic [REQ_PORTS-1:0]           port_range_ok,
   input  logic [REQ_PORTS-1:0]           port_group_stall,
-  input  logic [REQ_PORTS-1:0]           port_held,
 
   // Map operation offered, and the one granted in this cycle
   input  logic                           map_valid,
@@ -23,7 +22,6 @@ module bank_arbiter
   output logic                           map_accept,
   input  logic                           map_stage_valid,
   input  logic [NUM_BANKS-1:0]           map_stage_bank,
-  output logic [NUM_BANKS-1:0]           blocked_next,
 
   // Outcome
   output logic [REQ_PORTS-1:0]           stall,
@@ -66,10 +64,11 @@ module bank_arbiter
   // A map operation is accepted one cycle ahead of its grant, when its
   // bank differs from the operation granted now. In its grant cycle it
   // therefore always wins, and the banks it blocks (its own and that of
-  // the previous operation) are known a cycle early. The port registers
-  // take the hold of each request from blocked_next, and the pairwise
-  // bank matches, so that neither is on the stall path.
+  // the previous operation) are registered a cycle early, so that only a
+  // register meets the port banks on the stall path.
   logic [NUM_BANKS-1:0] stage_bank;
+  logic [NUM_BANKS-1:0] blocked_next;
+  logic [NUM_BANKS-1:0] blocked_q;
 
   assign stage_bank   = map_stage_bank & {NUM_BANKS{map_stage_valid}};
   assign map_accept   = map_valid & ~(|(map_bank & stage_bank));
@@ -89,7 +88,7 @@ module bank_arbiter
       group_stalled[p] = port_valid[p] & port_group_stall[p];
       in_range[p]      = port_valid[p] & ~port_group_stall[p] & port_range_ok[p];
       range_grant[p]   = port_valid[p] & ~port_group_stall[p] & ~port_range_ok[p];
-      held[p]          = port_held[p];
+      held[p]          = |(port_bank[p*NUM_BANKS +: NUM_BANKS] & blocked_q);
       contender[p]     = in_range[p] & ~held[p];
     end
   end
@@ -98,7 +97,16 @@ module bank_arbiter
   // Bank conflicts
   // ------------------------------------------------------------------
 
-  logic [P-1:0] lost;
+  logic [P*P-1:0] same_bank;
+  logic [P-1:0]   lost;
+
+  always_comb begin
+    for (int q = 0; q < P; q++) begin
+      for (int p = 0; p < P; p++) begin
+        same_bank[q*P+p] = |(port_bank[q*NUM_BANKS +: NUM_BANKS] & port_bank[p*NUM_BANKS +: NUM_BANKS]);
+      end
+    end
+  end
 
   always_comb begin
     for (int p = 0; p < P; p++) begin
@@ -108,7 +116,7 @@ module bank_arbiter
           lost[p] = lost[p]
                   | (rank_q[q*P+p]
                      & contender[q]
-                     & port_same_bank[q*P+p]);
+                     & same_bank[q*P+p]);
         end
       end
     end
@@ -212,6 +220,7 @@ module bank_arbiter
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      blocked_q    <= '0;
       pointer_q    <= POINTER_RESET;
       rank_q       <= rotation_rank(POINTER_RESET);
       mark_valid_q <= 1'b0;
@@ -221,6 +230,7 @@ module bank_arbiter
       waiting_q    <= '0;
       last_mark_q  <= P'(1) << (P - 1);
     end else begin
+      blocked_q    <= blocked_next;
       pointer_q    <= pointer_next;
       rank_q       <= rank_next;
       mark_valid_q <= mark_valid_next;

@@ -130,9 +130,6 @@ module nilgai_rf
   logic [REQ_PORTS*WARP_BITS-1:0] port_warp;
   logic [REQ_PORTS-1:0]           port_range_ok;
   logic [REQ_PORTS-1:0]           port_group_stall;
-  logic [REQ_PORTS-1:0]           port_held;
-  logic [REQ_PORTS*REQ_PORTS-1:0] port_same_bank;
-  logic [NUM_BANKS-1:0]           blocked_next;
   logic                           ports_enable;
   logic                           init_busy;
 
@@ -155,7 +152,6 @@ module nilgai_rf
     .alloc_take         (alloc_take),
     .alloc_req_warp     (alloc_req_warp),
     .alloc_req_count    (alloc_req_count),
-    .blocked_next       (blocked_next),
     .port_valid         (port_valid),
     .port_bank        (port_bank),
     .port_field       (port_field),
@@ -163,8 +159,6 @@ module nilgai_rf
     .port_warp        (port_warp),
     .port_range_ok    (port_range_ok),
     .port_group_stall (port_group_stall),
-    .port_held        (port_held),
-    .port_same_bank   (port_same_bank),
     .ports_enable     (ports_enable),
     .init_busy        (init_busy)
   );
@@ -192,16 +186,14 @@ module nilgai_rf
     .clk              (core_clk),
     .rst_n            (core_rst_n),
     .port_valid       (port_valid),
-    .port_same_bank   (port_same_bank),
+    .port_bank        (port_bank),
     .port_range_ok    (port_range_ok),
     .port_group_stall (port_group_stall),
-    .port_held        (port_held),
     .map_valid        (map_valid),
     .map_bank         (map_bank),
     .map_accept       (map_accept),
     .map_stage_valid  (map_stage_valid),
     .map_stage_bank   (map_stage_bank),
-    .blocked_next     (blocked_next),
     .stall            (stall),
     .access_grant     (access_grant),
     .range_grant      (range_grant)

@@ -30,9 +30,6 @@ module request_ports
   input  logic [WARP_BITS-1:0]           alloc_req_warp,
   input  logic [6:0]                     alloc_req_count,
 
-  // Banks that map operations block in the next cycle
-  input  logic [NUM_BANKS-1:0]           blocked_next,
-
   // Port registers, read ports first
   output logic [REQ_PORTS-1:0]           port_valid,
   output logic [REQ_PORTS*NUM_BANKS-1:0] port_bank,
@@ -41,8 +38,6 @@ module request_ports
   output logic [REQ_PORTS*WARP_BITS-1:0] port_warp,
   output logic [REQ_PORTS-1:0]           port_range_ok,
   output logic [REQ_PORTS-1:0]           port_group_stall,
-  output logic [REQ_PORTS-1:0]           port_held,
-  output logic [REQ_PORTS*REQ_PORTS-1:0] port_same_bank,
 
   // Mode
   output logic                           ports_enable,
@@ -50,20 +45,6 @@ module request_ports
 );
 
   localparam int INIT_BITS = $clog2(INIT_CYCLES + 1);
-
-  // Balanced selection tree on the warp bits, most significant last,
-  // to keep the pin to port register path short.
-  function automatic logic [SEG_BITS-1:0] table_lookup(input logic [NUM_WARPS*SEG_BITS-1:0] table_bits,
-                                                      input logic [WARP_BITS-1:0]          warp);
-    logic [NUM_WARPS-1:0][SEG_BITS-1:0] level;
-    level = table_bits;
-    for (int bit_index = 0; bit_index < WARP_BITS; bit_index++) begin
-      for (int i = 0; i < (NUM_WARPS >> (bit_index + 1)); i++) begin
-        level[i] = warp[bit_index] ? level[2*i+1] : level[2*i];
-      end
-    end
-    return level[0];
-  endfunction
 
   // ------------------------------------------------------------------
   // Map initialization wait
@@ -158,13 +139,19 @@ module request_ports
       logic [SEG_BITS-1:0]  segment;
       logic [NUM_BANKS-1:0] segment_residue;
       logic [NUM_BANKS-1:0] warp_residue;
-      logic [SEG_BITS-1:0]  limit;
+      logic [NUM_WARPS-1:0] below_limit;
 
       warp            = pin_warp[p*WARP_BITS +: WARP_BITS];
       segment         = pin_reg[p*REG_BITS+2 +: SEG_BITS];
       segment_residue = residue(segment);
       warp_residue    = residue(warp);
-      limit           = table_lookup(alloc_table, warp);
+
+      // Every warp's limit is compared with the segment at once, and the
+      // warp only selects the result, which keeps the table lookup and the
+      // compare from following each other on the pin path.
+      for (int w = 0; w < NUM_WARPS; w++) begin
+        below_limit[w] = segment < alloc_table[w*SEG_BITS +: SEG_BITS];
+      end
 
       for (int b = 0; b < NUM_BANKS; b++) begin
         bank_d[p*NUM_BANKS+b] = 1'b0;
@@ -174,23 +161,11 @@ module request_ports
         end
       end
       field_d[p*2 +: 2]  = quotient(segment);
-      range_ok_d[p]      = segment < limit;
+      range_ok_d[p]      = below_limit[warp];
       group_stall_d[p]   = group_stall[warp]
                          | (alloc_take
                             && warp >= alloc_req_warp
                             && 8'(warp) < alloc_end);
-    end
-  end
-
-  logic [REQ_PORTS-1:0]           held_d;
-  logic [REQ_PORTS*REQ_PORTS-1:0] same_bank_d;
-
-  always_comb begin
-    for (int p = 0; p < REQ_PORTS; p++) begin
-      held_d[p] = |(bank_d[p*NUM_BANKS +: NUM_BANKS] & blocked_next);
-      for (int q = 0; q < REQ_PORTS; q++) begin
-        same_bank_d[q*REQ_PORTS+p] = |(bank_d[q*NUM_BANKS +: NUM_BANKS] & bank_d[p*NUM_BANKS +: NUM_BANKS]);
-      end
     end
   end
 
@@ -214,8 +189,6 @@ module request_ports
     port_warp        <= pin_warp;
     port_range_ok    <= range_ok_d;
     port_group_stall <= group_stall_d;
-    port_held        <= held_d;
-    port_same_bank   <= same_bank_d;
     for (int p = 0; p < REQ_PORTS; p++) begin
       port_row[p*2 +: 2] <= pin_reg[p*REG_BITS +: 2];
     end
