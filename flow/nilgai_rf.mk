@@ -42,8 +42,10 @@ TOP_BANKS          := $(patsubst NUM_BANKS=%,%,$(filter NUM_BANKS=%,$(TOP_PARAMS
 # Libraries: slow corner, RVT first so that it gives the flops
 # ------------------------------------------------------------------------------
 
-TOP_VT     ?= RVT LVT
-TOP_VT_LEF ?= R L
+# SLVT serves the R0 logic behind the request pins, which follows a 472 ps
+# budget and pays the derate of a 1.05 ns clock tree.
+TOP_VT     ?= RVT LVT SLVT
+TOP_VT_LEF ?= R L SL
 TOP_LIBS   := $(foreach vt,$(TOP_VT), \
                 $(TOP_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
                 $(TOP_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
