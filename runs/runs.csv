@@ -24,3 +24,4 @@ nilgai_rf-cts-3,nilgai_rf,cts,-303.1,-24330.9,-43.4,,,4133.1,5a5539a,clock wires
 nilgai_rf-groute-4,nilgai_rf,groute,-274.5,-56839.9,-75.2,903 edges,,4186.5,5a5539a,clock trunks on M6-M7; delays set again: one buffer behind the pair 2 mux; hold -25.3 fast; stall +55.3 ps; grant broadcast -127.6 ps (slices 3 and 7)
 nilgai_rf-route-2,nilgai_rf,final,-272.8,-41592.4,-84.8,0,0,4186.5,5a5539a,extracted; fast setup +58.3 ps; fast hold -20.3 ps; stall +62.7 ps; grant broadcast -48.6 ps; mean arrival 1046.6 ps slow and 542.8 ps fast; slice pins 599 to 655 ps slow; 28990 cells; whole sign-off started but unfinished: DRC at 45 of 680 windows; structure and gatesim fail; func SS -265.9/-2.6 ps and shift SS -563.3/-334.4 ps
 nilgai_rf-route-3,nilgai_rf,final,-281.2,-44065.5,-92.8,0,0,3916.8,9598d56,route-2's flow with the nine tie-off cells of scan_out[64] to [71] removed at placement; extracted; fast setup +55.3 ps; fast hold -30.6 ps; stall +21.4 ps; grant broadcast -77.9 ps; 28002 cells; the database that make builds now
+nilgai_rf-place-6,nilgai_rf,place,48.9,0.0,-9.2,,,4694.1,597f832,port budgets read by synthesis with +200 ps on the request inputs; bank hold and pairwise matches in R1; parallel range check; ideal clocks; stall +93.8 ps; grant broadcast +207.1 ps; scratch copy; tree -65.8 ps and groute -70.3 ps
