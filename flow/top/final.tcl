@@ -15,8 +15,9 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------------------
 
 # Each threshold flavour's rows take fillers of their own flavour.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-                  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+                  FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
