@@ -267,6 +267,7 @@ package nilgai_rf_ref_pkg;
     logic [2:0]           pointer;
     logic                 mark_valid;
     logic [2:0]           mark;
+    logic                 mark_idle;
     logic [2:0]           last_mark;
     logic [ARB_PORTS-1:0] waiting;
   } arb_state_t;
@@ -312,6 +313,7 @@ package nilgai_rf_ref_pkg;
         state.pointer = 3'(i);
         state.mark_valid = 0;
         state.mark = 0;
+        state.mark_idle = 0;
         state.last_mark = 3'(ARB_PORTS - 1);
         state.waiting = '0;
         states.push_back(state);
@@ -333,6 +335,7 @@ package nilgai_rf_ref_pkg;
       bit [ARB_PORTS-1:0] lost;
       bit [ARB_PORTS-1:0] served;
       bit [ARB_PORTS-1:0] idle;
+      bit mark_absent;
       bit cleared;
       int pick;
       int mark;
@@ -365,12 +368,15 @@ package nilgai_rf_ref_pkg;
       stall |= lost;
 
       // A port waits from a conflict loss until it is served, group
-      // dropped or idle for two cycles; the mark clears when its port
-      // stops waiting.
+      // dropped or idle for two cycles. The mark clears when its port is
+      // served or group dropped, or has no request in two cycles of the
+      // mark. That idle count starts with the mark, so a port can hold the
+      // mark for one cycle after it has stopped waiting.
       next.waiting = (state.waiting | lost) & ~served & ~idle;
-      cleared = state.mark_valid && !next.waiting[mark];
+      mark_absent = state.mark_valid && !valid[mark];
+      cleared = state.mark_valid && (served[mark] || (mark_absent && state.mark_idle));
       if (count && cleared) begin
-        if (idle[mark])
+        if (mark_absent)
           idle_clears++;
         else if (valid[mark] && kind[mark] == KIND_GROUP)
           group_clears++;
@@ -385,6 +391,7 @@ package nilgai_rf_ref_pkg;
       next.pointer = 3'((state.pointer + 1) % ARB_PORTS);
       next.mark_valid = state.mark_valid && !cleared;
       next.mark = state.mark;
+      next.mark_idle = next.mark_valid && mark_absent;
       next.last_mark = state.last_mark;
       if (!next.mark_valid && next.waiting != '0) begin
         pick = -1;
