@@ -25,6 +25,11 @@ SDC_HELPER_DIR ?= /opt/signoff
 TOP_PARAMS  ?= NUM_BANKS=10
 TOP_SDC_ALL := $(wildcard $(TOP_ROOT)/constraints/nilgai_rf/*.sdc)
 
+# The layout stages read the functional constraints alone, and synthesis
+# those with its margins, so the shift constraints rerun only the views.
+TOP_SDC_FLOW  := $(addprefix $(TOP_ROOT)/constraints/nilgai_rf/,func.sdc margins.sdc)
+TOP_SDC_SYNTH := $(TOP_SDC_FLOW) $(TOP_SYNTH_SDC)
+
 # The hardened slice's abstract and slow timing view once its flow has
 # written them, else placeholders of the planned outline, pin windows and
 # port budgets.
@@ -87,14 +92,14 @@ TOP_VIEWS      := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
 TOP_LAYOUT_SET := $(TOP_VT) $(TOP_DONT_USE) $(TOP_PLACE_DENSITY) $(TOP_MAX_WIRE) $(TOP_TRUNK_LAYERS)
 
 $(eval $(call top_stamp,placeholder,$(TOP_ROOT)/flow/scripts/top_abstract.py $(wildcard $(SLICE_ABSTRACT)),$(PLACEHOLDER_WINDOW) $(TOP_BANKS)))
-$(eval $(call top_stamp,synth,$(TOP_SOURCES) $(TOP_SDC_ALL) $(TOP_SLICE_LIB) $(TOP_ROOT)/tools/synth.tcl,$(TOP_PARAMS) $(TOP_VT) $(TOP_DONT_USE) $(notdir $(TOP_SYNTH_SDC)),$(TOP_SLICE_LIB)))
-$(eval $(call top_stamp,floorplan,$(TOP_OUT)/synth.v $(TOP_SDC_ALL) $(TOP_VIEWS) $(TOP_FLOW_FILES) $(addprefix $(TOP_ROOT)/flow/top/,floorplan.tcl pins.tcl pdn.tcl),$(TOP_LAYOUT_SET),$(TOP_OUT)/synth.v $(TOP_SLICE_LEF)))
+$(eval $(call top_stamp,synth,$(TOP_SOURCES) $(TOP_SDC_SYNTH) $(TOP_SLICE_LIB) $(TOP_ROOT)/tools/synth.tcl,$(TOP_PARAMS) $(TOP_VT) $(TOP_DONT_USE) $(notdir $(TOP_SYNTH_SDC)),$(TOP_SLICE_LIB)))
+$(eval $(call top_stamp,floorplan,$(TOP_OUT)/synth.v $(TOP_SDC_FLOW) $(TOP_VIEWS) $(TOP_FLOW_FILES) $(addprefix $(TOP_ROOT)/flow/top/,floorplan.tcl pins.tcl pdn.tcl),$(TOP_LAYOUT_SET),$(TOP_OUT)/synth.v $(TOP_SLICE_LEF)))
 TOP_LATE_FILES := $(TOP_FLOW_FILES) $(TOP_ROOT)/flow/top/report.tcl $(TOP_ROOT)/flow/top/balance.tcl $(TOP_SLICE_LIB) $(TOP_SLICE_FAST)
-$(eval $(call top_stamp,cts,$(TOP_OUT)/2_place.odb $(TOP_SDC_ALL) $(TOP_LATE_FILES) $(TOP_ROOT)/flow/top/cts.tcl,$(TOP_LAYOUT_SET),$(TOP_OUT)/2_place.odb))
-$(eval $(call top_stamp,groute,$(TOP_OUT)/3_cts.odb $(TOP_SDC_ALL) $(TOP_LATE_FILES) $(TOP_ROOT)/flow/top/groute.tcl,$(TOP_LAYOUT_SET),$(TOP_OUT)/3_cts.odb))
-$(eval $(call top_stamp,route,$(TOP_OUT)/4_groute.odb $(TOP_SDC_ALL) $(TOP_LATE_FILES) $(TOP_ROOT)/flow/top/route.tcl,$(TOP_LAYOUT_SET) $(TOP_ROUTE_THREADS),$(TOP_OUT)/4_groute.odb))
-$(eval $(call top_stamp,final,$(TOP_OUT)/5_route.odb $(TOP_SDC_ALL) $(TOP_LATE_FILES) $(TOP_ROOT)/flow/top/final.tcl,$(TOP_LAYOUT_SET),$(TOP_OUT)/5_route.odb))
-$(eval $(call top_stamp,place,$(TOP_OUT)/1_floorplan.odb $(TOP_SDC_ALL) $(TOP_SLICE_LIB) $(TOP_FLOW_FILES) $(TOP_ROOT)/flow/top/place.tcl $(TOP_ROOT)/flow/scripts/scan_chains.py,$(TOP_LAYOUT_SET),$(TOP_OUT)/1_floorplan.odb))
+$(eval $(call top_stamp,cts,$(TOP_OUT)/2_place.odb $(TOP_SDC_FLOW) $(TOP_LATE_FILES) $(TOP_ROOT)/flow/top/cts.tcl,$(TOP_LAYOUT_SET),$(TOP_OUT)/2_place.odb))
+$(eval $(call top_stamp,groute,$(TOP_OUT)/3_cts.odb $(TOP_SDC_FLOW) $(TOP_LATE_FILES) $(TOP_ROOT)/flow/top/groute.tcl,$(TOP_LAYOUT_SET),$(TOP_OUT)/3_cts.odb))
+$(eval $(call top_stamp,route,$(TOP_OUT)/4_groute.odb $(TOP_SDC_FLOW) $(TOP_LATE_FILES) $(TOP_ROOT)/flow/top/route.tcl,$(TOP_LAYOUT_SET) $(TOP_ROUTE_THREADS),$(TOP_OUT)/4_groute.odb))
+$(eval $(call top_stamp,final,$(TOP_OUT)/5_route.odb $(TOP_SDC_FLOW) $(TOP_LATE_FILES) $(TOP_ROOT)/flow/top/final.tcl,$(TOP_LAYOUT_SET),$(TOP_OUT)/5_route.odb))
+$(eval $(call top_stamp,place,$(TOP_OUT)/1_floorplan.odb $(TOP_SDC_FLOW) $(TOP_SLICE_LIB) $(TOP_FLOW_FILES) $(TOP_ROOT)/flow/top/place.tcl $(TOP_ROOT)/flow/scripts/scan_chains.py,$(TOP_LAYOUT_SET),$(TOP_OUT)/1_floorplan.odb))
 
 # ------------------------------------------------------------------------------
 # Stages
