@@ -645,30 +645,44 @@ farthest slice column in one cycle, about 1,000 um on the die. A
 register stage halfway along the spine is allowed if it does not close,
 which makes the read latency 7 cycles.
 
-The routed top was timed by the flow with extracted parasitics (run
-nilgai_rf-route-1). The results at SS are listed below. They come before the
-RTL freeze and are not sign-off figures.
+The R0 paths missed by 319.4 ps in the first routed top (run
+nilgai_rf-route-1) and by 265.9 ps at sign-off after the residue decode
+(run nilgai_rf-route-2). The cause was the top's synthesis, which had read
+no port budgets, because its constraints source the sign-off helper from a
+folder that synthesis was not given. The R0 logic was then built for area.
+Once synthesis read the budgets, its estimate showed that the range check
+and the pairwise bank matches behind the bank one-hot could not take the
+layout's margin. The pairwise matches and the bank hold moved into R1
+(commit 597f832), and the range check compares the segment with every
+warp's limit at once. Synthesis builds the request inputs against budgets
+200 ps later than the interface's, and SLVT cells serve the R0 logic. The
+top then places with 48.9 ps to spare at SS (run nilgai_rf-place-6).
+
+After the tree the request paths lose about 106 ps to the derates, because
+the input budget counts from a reference register about 1.05 ns down the
+tree, whose path takes the late derate, while the capture register takes
+the early one. Sign-off timing of the routed top (run nilgai_rf-route-4)
+gives the results at SS and FF below.
 
 =================================  ==========  ==================================
 Path                               Slack       Note
 =================================  ==========  ==================================
-Port register to ``*_stall`` pin   +10.9 ps
-Grant broadcast                    -56.7 ps    To slice 3
-R0 bank computation                -319.4 ps   Decode of the RTL before freeze
-Straight slice inputs, hold        -77.0 ps    -36.4 ps at FF
+Port register to ``*_stall`` pin   +81.5 ps    ``wr_req_stall[1]``, DR-8
+Grant broadcast                    +42.1 ps    To slices 0 and 4
+R0 request logic, setup            -17.4 ps    ``port_range_ok[4]``
+R0 request logic, hold at SS       -9.7 ps     Eight endpoints
+Write data into slices, setup      -19.8 ps    Slices 3 and 7
+Write data into slices, hold, FF   -21.6 ps    343 endpoints, all slices
 =================================  ==========  ==================================
 
-The R0 bank computation was rewritten at freeze (section 3), and the path
-still misses setup. A later build of the frozen RTL, routed but not yet
-recorded as a run, reports -272.8 ps at SS from ``wr_req_reg[11]`` to the
-pairwise bank match. Part of the miss comes from the clock tree, because
-the input delay counts from a reference register late in a tree of about
-900 ps while the capture register is early (run nilgai_rf-cts-1).
-
 The write data and slice scan inputs run straight from the pins to the
-slices, whose own clock insertion of 303 to 502 ps at SS leaves them a
-window shorter than the skew between corners. Both misses are open
-(section 13).
+slices. The top's registers, which the budgets count from, sit about
+0.45 ns behind the slices' clock pins to match the slices' own insertion,
+and that difference grows by a factor of about two from FF to SS, so the
+window of the straight paths is shorter than the spread between corners.
+Moving the slice pairs' clocks trades the FF hold against the SS setup at
+about 1 ps for 2 ps and leaves the best pair at -3 ps and the far pair at
+-21 ps. Both misses are open (section 13).
 
 Hold is checked at FF with 8 ps of uncertainty. The macros need 55 ps of
 hold on every input at every corner (50 ps in a typical-only view, derated),
@@ -731,8 +745,14 @@ derived from its run, with the eight slices and its own cells over the die
 The slice passes sign-off in layout, timing and decks (run
 rf_slice-signoff-1). The open items at freeze are listed below.
 
-- The R0 bank computation misses setup at SS (section 11).
-- The straight write data and slice scan inputs miss hold, because of the
-  slices' clock insertion (section 11).
-- The slice's mutant score is 25 of 30 against a bar of 26.
-- The whole sign-off has not been run on a routed top.
+- The R0 request logic misses setup by 17.4 ps and hold at SS by 9.7 ps
+  (section 11).
+- The straight write data into the slices misses setup at SS and hold at FF
+  (section 11).
+
+One RTL change followed the freeze. Commit 597f832 moved the bank hold and
+the pairwise bank matches from R0 into R1 and rewrote the range check, with
+the sign-off timing of run nilgai_rf-route-2 as its reason. The arbiter
+registers the banks that map operations block and compares the registered
+bank one-hots itself, so every request meets the same outcome in the same
+cycle as before, and the bench passes unchanged.
