@@ -199,6 +199,8 @@ or run that covers the case.
        longer.
      - Bench run ``bist``. Run nilgai_rf-place-3 (the BIST results no
        longer fail) and run nilgai_rf-route-1.
+       Bench run ``bist_fault``, in which stuck and coupled cells in three
+       slices must set the ``BIST_FAIL`` bits of their macros and no others.
    * - DR-15
      - Found by reasoning over the arbiter. The starvation mark cleared only
        on a bank access. A marked port whose replay then fell beyond the

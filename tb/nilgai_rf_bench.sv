@@ -2086,6 +2086,106 @@ module nilgai_rf_bench
   endtask
 
   // ================================================================
+  // Run 11: BIST with faulty macros
+  // ================================================================
+  // The macro models take their faults from the plusargs below, and the
+  // bench reads the same ones for the BIST_FAIL bits it expects. Each
+  // fault given must be one that March C- finds.
+  logic [2 * MAX_BANKS - 1:0] fail_expected [8];
+  bit                          fault_warp [64];
+  int                          fault_count;
+
+  // A fault names SLICE:BANK and three numbers. A bank row or map entry
+  // belongs to the warp of its slot in the default allocation.
+  function automatic void add_fault(string name, string text, bit map, bit coupling);
+    int slice;
+    int bank;
+    int first;
+    int second;
+    int third;
+    if ($sscanf(text, "%d:%d:%d:%d:%d", slice, bank, first, second, third) != 5 ||
+        slice < 0 || slice > 7 || bank < 0 || bank >= num_banks) begin
+      bench_error($sformatf("+%s=%s names no slice and bank", name, text));
+      return;
+    end
+    fault_count++;
+    fail_expected[slice][map ? num_banks + bank : bank] = 1'b1;
+    fault_warp[map ? first % 64 : (first / 4) % 64] = 1;
+    if (coupling)
+      fault_warp[map ? second % 64 : (second / 4) % 64] = 1;
+  endfunction
+
+  task automatic run_bist_fault();
+    logic [31:0] value;
+    string text;
+    int waited;
+    int port;
+
+    fault_count = 0;
+    for (int s = 0; s < 8; s++)
+      fail_expected[s] = '0;
+    for (int w = 0; w < 64; w++)
+      fault_warp[w] = 0;
+    if ($value$plusargs("bank_stuck=%s", text))
+      add_fault("bank_stuck", text, 0, 0);
+    if ($value$plusargs("bank_coupling=%s", text))
+      add_fault("bank_coupling", text, 0, 1);
+    if ($value$plusargs("map_stuck=%s", text))
+      add_fault("map_stuck", text, 1, 0);
+    if ($value$plusargs("map_coupling=%s", text))
+      add_fault("map_coupling", text, 1, 1);
+    bench_check(fault_count != 0, "no macro fault given");
+
+    bist_requested = 1;
+    csr_write_reg(CSR_BIST_CTRL, 32'h1);
+    waited = 0;
+    do begin
+      repeat (20) @(negedge csr_clk);
+      csr_read(CSR_STATUS, value);
+      waited++;
+    end while (!(value[STATUS_DONE] === 1'b1 && value[STATUS_READY] === 1'b1) && waited < 400);
+    wait_idle();
+    model.bist_done();
+    bist_requested = 0;
+
+    // Exactly the faulty macros fail, and the results are read-only
+    csr_expect(CSR_STATUS, 32'h31, "STATUS after a failing BIST");
+    for (int s = 0; s < 8; s++)
+      csr_expect(CSR_BIST_FAIL + 16'(s), 32'(fail_expected[s]), $sformatf("BIST_FAIL[%0d]", s));
+    for (int s = 0; s < 8; s++)
+      csr_write_reg(CSR_BIST_FAIL + 16'(s), 32'h0);
+    for (int s = 0; s < 8; s++)
+      csr_expect(CSR_BIST_FAIL + 16'(s), 32'(fail_expected[s]), $sformatf("BIST_FAIL[%0d] after a write", s));
+    csr_check_allocation(0, 63);
+
+    // Every warp that no fault touches, written and read back
+    port = READ_PORTS;
+    for (int w = 0; w < 64; w++)
+      if (!fault_warp[w])
+        for (int r = 0; r < 4 * num_banks; r++) begin
+          void'(submit(port, w, r, rand_word()));
+          port = (port == READ_PORTS) ? READ_PORTS + 1 : READ_PORTS;
+        end
+    wait_idle();
+    port = 0;
+    for (int w = 0; w < 64; w++)
+      if (!fault_warp[w])
+        for (int r = 0; r < 4 * num_banks + 4; r++) begin
+          void'(submit(port, w, r));
+          port = (port + 1) % READ_PORTS;
+        end
+    wait_idle();
+    csr_expect(CSR_STATUS, 32'h31, "STATUS after traffic");
+
+    // A core reset clears the results
+    core_reset(8);
+    wait_ready(INIT_CYCLES + 40);
+    csr_expect(CSR_STATUS, 32'h1, "STATUS after a core reset that follows a failing BIST");
+    for (int s = 0; s < 8; s++)
+      csr_expect(CSR_BIST_FAIL + 16'(s), 32'h0, $sformatf("BIST_FAIL[%0d] after a core reset", s));
+  endtask
+
+  // ================================================================
   // Watchdog
   // ================================================================
   initial begin
@@ -2232,17 +2332,18 @@ module nilgai_rf_bench
     learn_banks();
 
     case (test_name)
-      "workload":  run_workload();
-      "conflicts": run_conflicts();
-      "meetings":  run_meetings();
-      "realloc":   run_realloc();
-      "refused":   run_refused();
-      "range":     run_range();
-      "csr":       run_csr();
-      "bist":      run_bist();
-      "resets":    run_resets();
-      "mixed":     run_mixed();
-      default:     bench_error($sformatf("unknown run %s", test_name));
+      "workload":   run_workload();
+      "conflicts":  run_conflicts();
+      "meetings":   run_meetings();
+      "realloc":    run_realloc();
+      "refused":    run_refused();
+      "range":      run_range();
+      "csr":        run_csr();
+      "bist":       run_bist();
+      "resets":     run_resets();
+      "mixed":      run_mixed();
+      "bist_fault": run_bist_fault();
+      default:      bench_error($sformatf("unknown run %s", test_name));
     endcase
     wait_idle();
     finish_run();
