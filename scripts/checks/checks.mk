@@ -93,7 +93,7 @@ SLICE_VIEW ?= $(or $(wildcard $(SLICE_BUILD)/rf_slice_slow.lib),$(TOP_BUILD)/pla
 # as the netlist
 # $(call extracted,build folder,corner)
 extracted = $(if $(findstring final.def,$(call latest,$(1))), \
-              $(or $(wildcard $(1)/6_final_$(2).spef),$(wildcard $(1)/6_final.spef)))
+              $(or $(wildcard $(1)/6_final_$(2).spef),$(wildcard $(1)/6_final.spef $(1)/nilgai_rf.spef)))
 SLICE_SPEF_slow ?= $(strip $(call extracted,$(SLICE_BUILD),slow))
 SLICE_SPEF_fast ?= $(strip $(call extracted,$(SLICE_BUILD),fast))
 TOP_SPEF_slow   ?= $(strip $(call extracted,$(TOP_BUILD),slow))

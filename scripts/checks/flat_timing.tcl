@@ -14,22 +14,6 @@ read_verilog $::env(FLAT_TOP_NETLIST)
 link_design nilgai_rf
 
 # ------------------------------------------------------------------------------
-# Constraints
-# ------------------------------------------------------------------------------
-
-read_sdc $::env(FLAT_SDC)
-
-# The slice's own constraints give the macros' typical-only views 10% each
-# way, and the top's leave them out.
-set macro_cells [get_lib_cells -quiet {*/fakeram_256x128 */fakeram7_64x28}]
-if {[llength $macro_cells] == 0} {
-  puts "FLOW-FAIL: no macro timing view loaded"
-  exit 1
-}
-set_timing_derate -early 0.90 -cell_delay $macro_cells
-set_timing_derate -late  1.10 -cell_delay $macro_cells
-
-# ------------------------------------------------------------------------------
 # Parasitics, one slice file for every copy
 # ------------------------------------------------------------------------------
 
@@ -45,6 +29,31 @@ foreach slice $slices {
   read_spef -path $slice $::env(FLAT_SLICE_SPEF)
 }
 read_spef $::env(FLAT_TOP_SPEF)
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# The port budgets' helper picks its reference register from the clock
+# arrivals it finds, so the constraints are read once the wires are, as
+# sign-off reads them. The flat netlist has no slice cell, so the lines that
+# keep the slice views' arcs from a second derate match nothing here.
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
+suppress_message STA 354
+read_sdc $::env(FLAT_SDC)
+unsuppress_message STA 354
+
+# The slice's own constraints give the macros' typical-only views 10% each
+# way, and the top's leave them out.
+set macro_cells [get_lib_cells -quiet {*/fakeram_256x128 */fakeram7_64x28}]
+if {[llength $macro_cells] == 0} {
+  puts "FLOW-FAIL: no macro timing view loaded"
+  exit 1
+}
+set_timing_derate -early 0.90 -cell_delay $macro_cells
+set_timing_derate -late  1.10 -cell_delay $macro_cells
 
 # Clocks stay ideal until both levels have their trees.
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
