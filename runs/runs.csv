@@ -25,3 +25,7 @@ nilgai_rf-groute-4,nilgai_rf,groute,-274.5,-56839.9,-75.2,903 edges,,4186.5,5a55
 nilgai_rf-route-2,nilgai_rf,final,-272.8,-41592.4,-84.8,0,0,4186.5,5a5539a,extracted; fast setup +58.3 ps; fast hold -20.3 ps; stall +62.7 ps; grant broadcast -48.6 ps; mean arrival 1046.6 ps slow and 542.8 ps fast; slice pins 599 to 655 ps slow; 28990 cells; whole sign-off started but unfinished: DRC at 45 of 680 windows; structure and gatesim fail; func SS -265.9/-2.6 ps and shift SS -563.3/-334.4 ps
 nilgai_rf-route-3,nilgai_rf,final,-281.2,-44065.5,-92.8,0,0,3916.8,9598d56,route-2's flow with the nine tie-off cells of scan_out[64] to [71] removed at placement; extracted; fast setup +55.3 ps; fast hold -30.6 ps; stall +21.4 ps; grant broadcast -77.9 ps; 28002 cells; the database that make builds now
 nilgai_rf-place-6,nilgai_rf,place,48.9,0.0,-9.2,,,4694.1,597f832,port budgets read by synthesis with +200 ps on the request inputs; bank hold and pairwise matches in R1; parallel range check; ideal clocks; stall +93.8 ps; grant broadcast +207.1 ps; scratch copy; tree -65.8 ps and groute -70.3 ps
+nilgai_rf-place-7,nilgai_rf,place,38.3,0.0,-8.1,,,4616.4,5ed8e70,make-built; SLVT added; 29 SLVT flops swapped for scan twins; ideal clocks; stall +80.7 ps; grant broadcast +218.9 ps
+nilgai_rf-cts-4,nilgai_rf,cts,-20.0,-1958.0,-67.3,,,4125.4,5ed8e70,make-built; fast hold -35.8 ps; stall +43.3 ps; grant broadcast +40.9 ps
+nilgai_rf-groute-5,nilgai_rf,groute,-34.1,-3709.5,-49.1,,,4153.8,5ed8e70,make-built; one core clock buffer removed by the balance; grant broadcast -34.1 ps; stall +43.4 ps; fast hold -27.8 ps
+nilgai_rf-route-4,nilgai_rf,final,-43.0,-6625.1,-69.9,0,0,4153.8,5ed8e70,make-built; 30464 cells; 0 router violations; flow's own timing; sign-off timing SS setup -19.8 ps and hold -9.7 ps, FF hold -21.6 ps; stall +81.5 ps; grant broadcast +42.1 ps
