@@ -108,6 +108,8 @@ or run that covers the case.
        1.
      - Scan shift simulation followed by a reset and a functional access,
        with a check that no macro is written during shift.
+       Bench run ``resets``, whose macro models fail on any chip enable
+       while ``test_mode`` is 1.
    * - DR-8
      - The stall path has about 300 ps of logic once clock to output,
        port-register skew, OCV and the pin buffer are paid. Bank

@@ -516,7 +516,7 @@ module nilgai_rf_bench
   // Reset and initialization
   // ------------------------------------------------------------
   function automatic void watch_reset();
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 || test_mode !== 1'b0) begin
       if (!in_reset) begin
         in_reset = 1;
         reset_ticks = 0;
@@ -527,6 +527,10 @@ module nilgai_rf_bench
           arbiter.restart();
         drive_idle_ports();
       end
+      // In test mode the outputs follow the shift clocks, so the reset
+      // is counted from the return to func.
+      if (test_mode !== 1'b0)
+        reset_ticks = 0;
       reset_ticks++;
       // Outputs settle from the fourth rising edge under reset on.
       if (reset_ticks >= RESET_GRACE) begin
@@ -588,7 +592,9 @@ module nilgai_rf_bench
   int csr_reset_edges;
 
   always @(negedge csr_clk) begin : csr_watch
-    if (csr_rst_n !== 1'b1) begin
+    if (test_mode !== 1'b0) begin
+      csr_reset_edges = 0;
+    end else if (csr_rst_n !== 1'b1) begin
       csr_armed = 1;
       csr_reset_edges++;
       if (csr_reset_edges >= 2 && (csr_ack !== 1'b0 || csr_rdata !== '0))
@@ -1116,6 +1122,53 @@ module nilgai_rf_bench
     csr_rst_n = 1;
     test_rst_n = 1;
     wait_ready(INIT_CYCLES + 40);
+  endtask
+
+  // Scan shift, entered and left with all three resets asserted. The
+  // macro models fail on a chip enable while test_mode is 1, and the
+  // engine checks no port until test_mode is 0 again. Returns as the
+  // resets are released after shift.
+  task automatic scan_shift(int cycles);
+    #(period_ns * 0.37);
+    rst_n = 0;
+    csr_rst_n = 0;
+    test_rst_n = 0;
+    repeat (RESET_GRACE + 2) @(posedge clk);
+    test_mode = 1;
+    scan_en = 1;
+    fakeram_test_pkg::test_mode = 1;
+
+    // Shift with the core running on the shift clocks, so that map
+    // initialization meets the enable gating
+    #1.1;
+    rst_n = 1;
+    csr_rst_n = 1;
+    test_rst_n = 1;
+
+    // scan_in moves 4 ns after each phase 0 edge, inside its window
+    repeat (cycles) begin
+      @(posedge test_ph0_out);
+      #4.0;
+      scan_in = {rng_next(), 8'(rng_next())};
+    end
+
+    // Leave shift
+    rst_n = 0;
+    csr_rst_n = 0;
+    repeat (4) @(posedge test_ph0_out);
+    #4.0;
+    test_rst_n = 0;
+    scan_en = 0;
+    scan_in = '0;
+    #1.3;
+    test_mode = 0;
+    fakeram_test_pkg::test_mode = 0;
+    repeat (RESET_GRACE + 4) @(posedge clk);
+    repeat (2) @(posedge csr_clk);
+    #(period_ns * 0.21);
+    rst_n = 1;
+    csr_rst_n = 1;
+    test_rst_n = 1;
   endtask
 
   // ================================================================
@@ -2013,6 +2066,28 @@ module nilgai_rf_bench
                 $sformatf("%0d stalls in conflict-free traffic around the test reset", stalls_seen - stalls_before));
     read_warps(0, 7, 4 * num_banks);
     csr_check_counters();
+
+    // Scan shift in mid-traffic, then an access in the first cycle after
+    // its resets end
+    background(1, 6'b111111, '1, 0, 31);
+    wait_ticks(20);
+    scan_shift(40);
+    first_id.delete();
+    for (int p = 0; p < PORTS; p++)
+      first_id.push_back(submit(p, 16 + p, register_in_bank(16 + p, p), rand_word()));
+    @(tick_event);
+    release_at = release_tick;
+    wait_ready(INIT_CYCLES + 40);
+    wait_idle();
+    foreach (first_id[i])
+      bench_check(requests[first_id[i]].take_tick - release_at >= INIT_CYCLES,
+                  $sformatf("port %0d took a request %0d cycles after leaving shift", i,
+                            requests[first_id[i]].take_tick - release_at));
+    csr_expect(CSR_STATUS, 32'h1, "STATUS after shift");
+    csr_check_allocation(0, 63);
+    csr_check_counters();
+    fill_warps(16, 23);
+    read_warps(16, 23, 4 * num_banks + 4);
   endtask
 
   // ================================================================
@@ -2305,6 +2380,7 @@ module nilgai_rf_bench
     csr_rst_n = 1;
     test_rst_n = 1;
     test_mode = 0;
+    fakeram_test_pkg::test_mode = 0;
     scan_en = 0;
     scan_in = '0;
     csr_req = 0;

@@ -30,6 +30,7 @@ module fakeram7_64x28 (
   reg [5:0]  aggressor_entry;
   reg [5:0]  victim_entry;
   reg [27:0] coupling_mask;
+  reg        ce_reported;
 
   function automatic bit has_text(input string text, input string part);
     for (int i = 0; i + part.len() <= text.len(); i++)
@@ -60,6 +61,7 @@ module fakeram7_64x28 (
     aggressor_entry = 6'd0;
     victim_entry = 6'd0;
     coupling_mask = 28'd0;
+    ce_reported = 1'b0;
 
     if ($value$plusargs("map_stuck=%s", text)
         && $sscanf(text, "%d:%d:%d:%d:%d", slice, bank, first, second, third) == 5
@@ -104,6 +106,18 @@ module fakeram7_64x28 (
       end
     end else begin
       rd_out <= {28{1'bx}};
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Chip enable in test mode
+  // ----------------------------------------------------------------
+
+  // The package lies in the bank model's file.
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && fakeram_test_pkg::test_mode && !ce_reported) begin
+      ce_reported = 1'b1;
+      $error("%m: chip enable high in test mode");
     end
   end
 

@@ -2,6 +2,12 @@
 // fakeram_256x128.v    Simulation model of the 256x128 bank macro
 // ------------------------------------------------------------------
 
+// Test mode as the testbench drives it, for the chip enable check of
+// both macro models
+package fakeram_test_pkg;
+  bit test_mode = 1'b0;
+endpackage
+
 module fakeram_256x128 (
   output reg  [127:0] rd_out,
   input  wire [7:0]   addr_in,
@@ -30,6 +36,7 @@ module fakeram_256x128 (
   reg [7:0]   aggressor_row;
   reg [7:0]   victim_row;
   reg [127:0] coupling_mask;
+  reg         ce_reported;
 
   function automatic bit has_text(input string text, input string part);
     for (int i = 0; i + part.len() <= text.len(); i++)
@@ -60,6 +67,7 @@ module fakeram_256x128 (
     aggressor_row = 8'd0;
     victim_row = 8'd0;
     coupling_mask = 128'd0;
+    ce_reported = 1'b0;
 
     if ($value$plusargs("bank_stuck=%s", text)
         && $sscanf(text, "%d:%d:%d:%d:%d", slice, bank, first, second, third) == 5
@@ -104,6 +112,17 @@ module fakeram_256x128 (
       end
     end else begin
       rd_out <= {128{1'bx}};
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Chip enable in test mode
+  // ----------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && fakeram_test_pkg::test_mode && !ce_reported) begin
+      ce_reported = 1'b1;
+      $error("%m: chip enable high in test mode");
     end
   end
 
