@@ -15,11 +15,11 @@ case through the plan, step by step or by arithmetic. Rows DR-1 to DR-10
 come from the first review and rows DR-11 to DR-13 from a second review of
 the plan. Both reviews worked their cases at the plan's eight banks, and
 the Nilgai-RF Specification, section 4.3, repeats the reallocation cases at
-ten. Rows DR-14 to DR-28 are faults found during design, by placement and
+ten. Rows DR-14 to DR-33 are faults found during design, by placement and
 routing runs, by sign-off and the project's own checks, by the protocol
 models, by the testbench or by reasoning over the RTL. Every fix is part of
 the Nilgai-RF Specification, the Nilgai-RF Interface, the RTL or the flow.
-Rows DR-23 and DR-24 are still open. The last column names the test, model
+Rows DR-23, DR-24, DR-31 and DR-32 are still open. The last column names the test, model
 or run that covers the case.
 
 .. list-table::
@@ -297,10 +297,12 @@ or run that covers the case.
        missed setup by 319.4 ps on it (run nilgai_rf-route-1).
      - high
      - Segment and warp are each decoded to a one-hot of their residue, and
-       the warp's residue rotates the segment's (commit de74be9). Open. A
-       later build of this RTL still reports -272.8 ps at SS on the path,
-       part of it from the top's clock insertion.
-     - Timing of the next recorded top route. The miss stands in
+       the warp's residue rotates the segment's (commit de74be9). The rest of
+       the miss came from DR-29. The pairwise matches and the bank hold moved
+       into R1 (commit 597f832). Open at -17.4 ps setup and -9.7 ps hold at SS
+       on the range check and bank one-hot, about 106 ps of the budget going
+       to the derates of the 1.05 ns clock tree.
+     - Runs nilgai_rf-place-6 and nilgai_rf-route-4. The miss stands in
        ``signoff/pending``.
    * - DR-24
      - The write data and slice scan inputs run straight from the pins to
@@ -310,10 +312,12 @@ or run that covers the case.
        hold without costing setup at SS (run nilgai_rf-cts-1). Run
        nilgai_rf-route-1 misses hold by 77.0 ps at SS and 36.4 ps at FF.
      - high
-     - Open. A smaller insertion delay at the slices' input registers
-       or a register stage in the top would each give the window room.
-     - Timing of the next recorded top route. The miss stands in
-       ``signoff/pending``.
+     - Open. Sign-off reads -19.8 ps setup at SS and -21.6 ps hold at FF on
+       the write data into slices 3 and 7 (run nilgai_rf-route-4). A pair's
+       clock trades one against the other at 2 ps for 1 ps. A smaller
+       insertion delay at the slices' input registers, or buffers in the
+       rows between the pins and the slices, would give the window room.
+     - Run nilgai_rf-route-4. The miss stands in ``signoff/pending``.
    * - DR-25
      - The mark went to the first conflict loser of the cycle in that
        cycle's priority order. At six ports, ports 0, 2 and 4 pass the mark
@@ -356,6 +360,61 @@ or run that covers the case.
        e0c92d5).
      - The stream step's own check of empty masters. The block picture is
        drawn from the merged GDS with the slices.
+   * - DR-29
+     - The top's synthesis read no port budget. Its constraints source the
+       sign-off helper for the mean clock arrival, and synthesis may only
+       read from folders that it is given, so every input and output delay
+       line was skipped with a warning and the R0 logic was built for area
+       (13 to 18 gates of slow complex cells).
+     - high
+     - The helper's folder is passed to the top's synthesis, which builds
+       the request inputs against budgets 200 ps later than the interface's
+       (synth.sdc), and a synthesis log with a skipped constraint line fails
+       the step (commits 5783224, 30fd90c).
+     - Runs nilgai_rf-place-6 and route-4. CI step tools-faults shows the
+       log check failing on a skipped line.
+   * - DR-30
+     - The bench's arbiter model cleared the starvation mark as soon as its
+       port stopped waiting, while the interface and the RTL count the
+       port's two idle cycles from the start of the mark. Run conflicts
+       reached the case from the all-ones start of gate simulation and at
+       four of eight seeds from the zero start.
+     - medium
+     - The model follows the interface's rule (commit 1236549).
+     - Bench run ``conflicts`` from every start, on the RTL and on the
+       netlists of both levels.
+   * - DR-31
+     - The layout flow read its constraints before any wire was estimated,
+       so the port budgets' helper chose its reference register from
+       arrivals without wires. The flow's port paths then read up to 60 ps
+       from sign-off's, and a repair on the routed top chased hold misses
+       that sign-off does not see.
+     - medium
+     - The flat timing check reads its constraints after the parasitics.
+       The layout stages still read them first, and no repair of the routed
+       top was kept.
+     - Run nilgai_rf-route-4.
+   * - DR-32
+     - Sign-off wants a buffer at each port that switches. The write and
+       read data, 6,144 pins, run straight between the pins and the slices,
+       which sit 2.16 um from the north and south edges, and the request
+       ports meet the R0 logic directly. The scan enable's branches to the
+       far slices are unbuffered (1.99 ns of slew), because the scan enable
+       is constant in both modes and the repairs do not see it.
+     - medium
+     - Open. Port buffers in the rows between the pins and the slices, and a
+       scan enable tree built for slew, are the next layout change.
+     - Run nilgai_rf-route-4. The misses stand in ``signoff/pending``.
+   * - DR-33
+     - The slice's BIST compare and fill logic differed from a good design
+       only on a faulty memory, which the bench could not make, so five
+       mutants survived (25 of 30).
+     - medium
+     - The macro models take an optional stuck cell or coupling fault by
+       plusarg, and fail on a chip enable in test mode (commits 2bd46cb,
+       4ee89d9).
+     - Bench runs ``bist_fault`` and ``resets``; 30 of 30 slice mutants
+       caught.
 
 2. Points without a failing case
 --------------------------------
