@@ -722,11 +722,13 @@ slice      100%        100%       25 of 30
 =========  ==========  =========  ===============
 
 The slice's 100% is 178 of 178 lines and 60 of 60 branches. Its mutant score
-is below the bar of 26 and is open. The three surviving kinds are the BIST
-compare and fill logic, which differs only on a faulty memory, a bank chip
-enable stuck high, which shows only while idle or in test mode, and a lost
-reset of one bank's R3 valid. The netlist BIST simulation with a stuck
-macro bit covers the failure path of the first.
+was below the bar of 26 at freeze. Since then the macro models take an
+optional stuck cell or coupling fault and fail on a chip enable in test
+mode, and bench runs ``bist_fault`` and ``resets`` use them. The slice then
+caught 30 of 30 mutants and the top 28 of 30. The last survivor of the
+slice's control draw, a lost reset of one bank's R3 valid, cannot be
+reached through the top, which clears the grant valids two cycles before
+the slice's reset acts.
 
 The outlines of both levels at freeze are listed below. Die and core are the
 same at both levels.
