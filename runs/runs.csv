@@ -29,3 +29,4 @@ nilgai_rf-place-7,nilgai_rf,place,38.3,0.0,-8.1,,,4616.4,5ed8e70,make-built; SLV
 nilgai_rf-cts-4,nilgai_rf,cts,-20.0,-1958.0,-67.3,,,4125.4,5ed8e70,make-built; fast hold -35.8 ps; stall +43.3 ps; grant broadcast +40.9 ps
 nilgai_rf-groute-5,nilgai_rf,groute,-34.1,-3709.5,-49.1,,,4153.8,5ed8e70,make-built; one core clock buffer removed by the balance; grant broadcast -34.1 ps; stall +43.4 ps; fast hold -27.8 ps
 nilgai_rf-route-4,nilgai_rf,final,-43.0,-6625.1,-69.9,0,0,4153.8,5ed8e70,make-built; 30464 cells; 0 router violations; flow's own timing; sign-off timing SS setup -19.8 ps and hold -9.7 ps, FF hold -21.6 ps; stall +81.5 ps; grant broadcast +42.1 ps
+rf_slice-signoff-2,rf_slice,signoff,21.0,0.0,8.4,0,0,32224.4,3f4f34f,whole sign-off of the route-2 layout: SIGNOFF PASS; mutants 30 of 30; coverage 100% lines and branches; drop 0.66%; 37 min at -j 10
