@@ -7,7 +7,7 @@
 module nilgai_rf_bench
   import nilgai_rf_ref_pkg::*;
 (
-  output logic          clk,
+  output logic          clk = 1'b0,
   output logic          rst_n,
 
   output logic [3:0]    rd_req_valid,
@@ -38,7 +38,7 @@ module nilgai_rf_bench
   input  logic          alloc_done,
   input  logic          alloc_error,
 
-  output logic          csr_clk,
+  output logic          csr_clk = 1'b0,
   output logic          csr_rst_n,
   output logic          csr_req,
   output logic          csr_write,
@@ -47,7 +47,7 @@ module nilgai_rf_bench
   input  logic          csr_ack,
   input  logic [31:0]   csr_rdata,
 
-  output logic          test_clk,
+  output logic          test_clk = 1'b0,
   output logic          test_rst_n,
   output logic          test_mode,
   output logic          scan_en,
@@ -144,20 +144,19 @@ module nilgai_rf_bench
   // ================================================================
   // Clocks
   // ================================================================
+  // The clocks start low from their declarations, so that no falling
+  // edge at time zero adds an engine step and moves the random draws.
   initial begin
-    clk = 0;
     #0.1;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
   initial begin
-    csr_clk = 0;
     #3.7;
     forever #5.0 csr_clk = ~csr_clk;
   end
 
   initial begin
-    test_clk = 0;
     #0.3;
     forever #0.625 test_clk = ~test_clk;
   end
