@@ -216,8 +216,9 @@ or run that covers the case.
      - Bench runs ``conflicts`` and ``mixed``, which hold every request to
        the replay bound in traffic with out-of-range requests and
        reallocations. Directed cases in ``conflicts`` of a marked port that
-       stops replaying, and of a mark cleared by a range grant and by a
-       group drop.
+       stops replaying, of a port marked one cycle after its last request
+       that must still win a conflict two cycles later, and of a mark
+       cleared by a range grant and by a group drop.
    * - DR-16
      - The top instantiated the hardened slice with a parameter override of
        its bank count. The hardened slice is built once from its own

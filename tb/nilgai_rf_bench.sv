@@ -1318,6 +1318,7 @@ module nilgai_rf_bench
     mark_starvation();
     mark_again();
     mark_abandoned();
+    mark_kept_idle();
     mark_range_clear();
     mark_group_clear();
     $display("NOTE mark: %0d set, %0d set again in their clear cycle, %0d idle clears, %0d range clears, %0d group clears",
@@ -1419,6 +1420,52 @@ module nilgai_rf_bench
       wait_idle();
     end
     bench_check(arbiter.idle_clears > earlier, "abandoned mark never cleared by idleness");
+  endtask
+
+  // A port marked one cycle after its last request keeps the mark for
+  // one more idle cycle, because the idle count starts with the mark.
+  // Ports 4 and 5 meet first, so that the mark is taken when ports 0 and
+  // 1 meet and passes to their loser with the replay of ports 4 and 5.
+  // Ports 0 and 1 meet again two cycles later, and the marked port must
+  // win at every phase of the rotation.
+  task automatic mark_kept_idle();
+    int setup [2];
+    int first [2];
+    int again [2];
+    int loser;
+    int start;
+    for (int phase = 0; phase < 6; phase++) begin
+      wait_ticks(4);
+      while (tick % 6 != phase)
+        @(tick_event);
+      start = tick + 2;
+
+      for (int p = 0; p < 2; p++)
+        setup[p] = submit_on_bank(4 + p, 40, 1);
+      @(tick_event);
+      for (int p = 0; p < 2; p++)
+        first[p] = submit_on_bank(p, 48 + 8 * p, 2, 1);
+      wait_ticks(3);
+      for (int p = 0; p < 2; p++)
+        again[p] = submit_on_bank(p, 48 + 8 * p, 2);
+      wait_idle();
+
+      // Setup: one grant of ports 4 and 5 now, the other on its replay
+      bench_check(requests[setup[0]].grant_tick + requests[setup[1]].grant_tick == 2 * start + 2 &&
+                  requests[setup[0]].stalls + requests[setup[1]].stalls == 1,
+                  $sformatf("kept mark phase %0d: ports 4 and 5 not granted in cycles %0d and %0d",
+                            phase, start, start + 2));
+      loser = requests[first[0]].dropped ? 0 : 1;
+      bench_check(requests[first[loser]].dropped && requests[first[1 - loser]].grant_tick == start + 1,
+                  $sformatf("kept mark phase %0d: ports 0 and 1 did not meet in cycle %0d", phase, start + 1));
+
+      // Outcome: the marked port first, the other port after it
+      bench_check(requests[again[0]].first_tick == start + 3 && requests[again[1]].first_tick == start + 3,
+                  $sformatf("kept mark phase %0d: ports 0 and 1 not presented again in cycle %0d", phase, start + 3));
+      bench_check(requests[again[loser]].grant_tick == start + 4 && requests[again[1 - loser]].grant_tick > start + 4,
+                  $sformatf("kept mark phase %0d: port %0d, marked one cycle after its last request, lost in cycle %0d",
+                            phase, loser, start + 4));
+    end
   endtask
 
   // A marked port whose next request lies beyond the allocation
