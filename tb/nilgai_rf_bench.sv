@@ -1816,6 +1816,31 @@ module nilgai_rf_bench
     csr_write_reg(CSR_ALLOC_ERRORS, 32'h1);
     model.alloc_errors = 0;
     csr_check_counters();
+
+    // Shortages that a donor's release decides, in every bank. From the
+    // default allocation the grower is emptied and the holder takes its
+    // slots, so that no bank has a free slot. The grower and the donor
+    // above it then move to two segments, which leaves bank (grower + 1)
+    // one slot short, and to one segment, which fits exactly.
+    core_reset(8);
+    wait_ready(INIT_CYCLES + 40);
+    for (int grower = 0; grower < num_banks; grower++) begin
+      int holder = grower + 2 * num_banks;
+      alloc_run(grower, 1, 0);
+      alloc_run(holder, 1, 2 * num_banks);
+      alloc_run(grower, 2, 2);
+      bench_check(alloc_last_error == 1, $sformatf("warps %0d and %0d to 2 segments not refused (bank %0d short)",
+                                                   grower, grower + 1, (grower + 1) % num_banks));
+      alloc_run(grower, 2, 1);
+      bench_check(alloc_last_error == 0, $sformatf("warps %0d and %0d to 1 segment refused (exact fit)",
+                                                   grower, grower + 1));
+      alloc_run(holder, 1, num_banks);
+      alloc_run(grower, 2, num_banks);
+      bench_check(alloc_last_error == 0, $sformatf("warps %0d and %0d back to %0d segments refused",
+                                                   grower, grower + 1, num_banks));
+    end
+    csr_check_allocation(0, 63);
+    csr_check_counters();
   endtask
 
   // ================================================================
