@@ -95,6 +95,45 @@ needs rework before that change is made.
 =================
 
 ``signoff run signoff/nilgai_rf.toml -j 15 --record`` was started on
-route-4 at commit 3123bef, after the slice's whole run had passed. DRC
-checks 680 windows of the die, each in one KLayout process, which takes
-several hours on this machine.
+route-4 at 00:43 on commit 3123bef, after the slice's whole run had passed
+(run rf_slice-signoff-2). The checks below had ended after 112 minutes,
+with DRC on 680 of the die's 3,399 windows in 79 minutes on 15 KLayout
+processes::
+
+    PASS  lock, size, design, structure, equiv, bench, placement, coverage,
+          rtl, gatesim, mutants, lvs, grid, drc, macros, power, parasitics,
+          corners
+    FAIL  crossings    9 of 10 items passed
+    OPEN  electrical   6 of 13 items passed
+    OPEN  slack        37 of 42 items passed
+    FAIL  ir           0 of 2 items passed
+
+The top's mutants caught 28 of 30 (all) and 18 of 20 (control), and gate
+simulation passed on both netlists from every start. The new failures are
+listed below.
+
+.. code-block:: text
+
+   fail reset/rst_n: rst_n to u_bank_arbiter.blocked_q[0]: stage 1 of 2 (u_bank_arbiter.blocked_q[0])
+        must feed one flip-flop of its own clock and nothing else ... and 1989 more
+   fail drop/VDD: 3.2459 % (at most 1.4), 22.7 mV at u_slice3 (896.319, 276.007)
+   fail drop/VSS: 4.1123 % (at most 1.4), 28.8 mV at u_slice3 (896.319, 274.665)
+
+Synthesis mapped the test-mode bypass of the core reset synchronizer,
+``test_mode ? rst_n : stage_q[1]``, into an OA222 with the consensus term
+``!rst_n | stage_q[1]``. Its function while ``test_mode`` is 0 is the
+synchronizer's output, but the term leaves ``rst_n`` a structural path
+around the synchronizer to every register with a synchronous reset. The
+bypass needs an instantiated mux cell, as the clock muxes have.
+
+Sign-off charges each slice with the 74.9 mW of its own run, 615 mW in all,
+and feeds the slices' M6 straps through the top's mesh from the bumps. The
+drop at slice 3's pins is 3.25% and 4.11%, where the project's own drop run,
+which took 268 mW, read 1.15% and 1.48% for the top's share. The top's mesh
+and its vias to the slices need more metal or more bumps.
+
+In shift, only the BIST result of slice 7 into the register port misses
+(setup -55.6 ps at SS), now that every pin has a tester window on the edge
+of ``test_ph0_out`` that suits its phase. Every miss stands in
+``signoff/pending``. The timing audits of the clocks, sdc, constrained and
+exceptions checks had not ended when this record was written.
