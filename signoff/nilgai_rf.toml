@@ -44,7 +44,8 @@ modes     = ["func"]
 input_ns  = [0.0, 0.100]
 output_ns = [0.0, 0.100]
 
-# Tester window around test_ph0_out in shift, for every scan and functional pin
+# Tester window in shift for every scan and functional pin. Each pin counts
+# from the rising or falling edge of test_ph0_out, whichever suits its phase.
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]

@@ -39,21 +39,66 @@ source [file join [file dirname [info script]] margins.sdc]
 # Tester window
 # ------------------------------------------------------------------------------
 
-# Inputs change 200 to 500 ps after test_ph0_out rises, and outputs are
-# strobed 600 to 400 ps before it rises. A chain on shift_ph1 then has 722 ps
-# from pin to capture, one on shift_ph3 has 622 ps from launch to strobe, and
-# those on shift_ph0 start with 200 ps of hold margin at the inputs and 400 ps
-# at the outputs, before clock skew.
-set tester_inputs [get_ports {scan_in* rd_req_valid* rd_req_warp* rd_req_reg* wr_req_valid* wr_req_warp* wr_req_reg* wr_req_data*
-                              alloc_req_valid alloc_req_warp* alloc_req_count* alloc_req_segments*
-                              csr_req csr_write csr_addr* csr_wdata*}]
-set_input_delay  -clock test_ph0_out -max 500 $tester_inputs
-set_input_delay  -clock test_ph0_out -min 200 $tester_inputs
+# Every pin is timed against the edge of test_ph0_out that lies furthest from
+# the phase behind it. Inputs into shift_ph0 and shift_ph1 logic change 200 to
+# 500 ps after the falling edge, and inputs into shift_ph2 and shift_ph3 logic
+# after the rising edge. Outputs launched by shift_ph0 and shift_ph1 are
+# strobed 600 to 400 ps before the rising edge, and those launched by
+# shift_ph2 and shift_ph3 before the falling edge. With ideal clocks that
+# leaves these margins in ps:
+#
+#   phase       input edge   setup   hold    output edge   setup   hold
+#   shift_ph0   fall          2000   2700    rise           4400    400
+#   shift_ph1   fall          3250   1450    rise           3150   1650
+#   shift_ph2   rise          2000   2700    fall           4400    400
+#   shift_ph3   rise          3250   1450    fall           3150   1650
+#
+# The phases reach their registers later than test_ph0_out reaches its pin.
+# That delay is taken from input hold and output setup, which have the most
+# to spare.
 
-set tester_outputs [get_ports {scan_out* rd_req_ready* rd_req_stall* wr_req_ready* wr_req_stall*
-                               alloc_req_ready alloc_done alloc_error rd_rsp_* csr_ack csr_rdata*}]
-set_output_delay -clock test_ph0_out -max 600 $tester_outputs
-set_output_delay -clock test_ph0_out -min 400 $tester_outputs
+# Top pins, all on shift_ph0
+set early_inputs  {rd_req_valid* rd_req_warp* rd_req_reg* wr_req_valid* wr_req_warp* wr_req_reg*
+                   alloc_req_valid alloc_req_warp* alloc_req_count* alloc_req_segments*
+                   csr_req csr_write csr_addr* csr_wdata*}
+set early_outputs {rd_req_ready* rd_req_stall* wr_req_ready* wr_req_stall* rd_rsp_valid* rd_rsp_error*
+                   alloc_req_ready alloc_done alloc_error csr_ack csr_rdata*}
+set late_inputs   {}
+set late_outputs  {}
+
+for {set chain 64} {$chain < 72} {incr chain} {
+  lappend early_inputs  "scan_in\[$chain\]"
+  lappend early_outputs "scan_out\[$chain\]"
+}
+
+# Slice pins, on shift_ph0 to shift_ph3 for slices 0 to 3 and again for 4 to 7
+foreach slice {0 1 2 3 4 5 6 7} {
+  set side [expr {$slice % 4 < 2 ? "early" : "late"}]
+  for {set chain [expr {8 * $slice}]} {$chain < 8 * $slice + 8} {incr chain} {
+    lappend ${side}_inputs  "scan_in\[$chain\]"
+    lappend ${side}_outputs "scan_out\[$chain\]"
+  }
+  for {set bit [expr {128 * $slice}]} {$bit < 128 * $slice + 128} {incr bit} {
+    lappend ${side}_inputs  "wr_req_data0\[$bit\]" "wr_req_data1\[$bit\]"
+    lappend ${side}_outputs "rd_rsp_data0\[$bit\]" "rd_rsp_data1\[$bit\]" \
+                            "rd_rsp_data2\[$bit\]" "rd_rsp_data3\[$bit\]"
+  }
+}
+
+set early_inputs  [get_ports $early_inputs]
+set late_inputs   [get_ports $late_inputs]
+set early_outputs [get_ports $early_outputs]
+set late_outputs  [get_ports $late_outputs]
+
+set_input_delay  -clock test_ph0_out -clock_fall -max 500 $early_inputs
+set_input_delay  -clock test_ph0_out -clock_fall -min 200 $early_inputs
+set_input_delay  -clock test_ph0_out             -max 500 $late_inputs
+set_input_delay  -clock test_ph0_out             -min 200 $late_inputs
+
+set_output_delay -clock test_ph0_out             -max 600 $early_outputs
+set_output_delay -clock test_ph0_out             -min 400 $early_outputs
+set_output_delay -clock test_ph0_out -clock_fall -max 600 $late_outputs
+set_output_delay -clock test_ph0_out -clock_fall -min 400 $late_outputs
 
 # ------------------------------------------------------------------------------
 # Resets
