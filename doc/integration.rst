@@ -69,8 +69,8 @@ to ``shift_ph3`` (5 ns, rising edges 1.25 ns apart). Slices k and k+4 shift
 on phase k and the top's own registers on phase 0. The divider starts on one
 ``test_clk`` edge or the next after ``test_rst_n`` is released, so the
 tester takes the phase from ``test_ph0_out``, which carries ``shift_ph0`` to
-a west pin. ``scan_en`` and ``scan_in`` change, and ``scan_out`` is
-strobed, between 3.75 ns and 5 ns after a rising edge of ``test_ph0_out``.
+a west pin. Each pin changes or is strobed on the edge of ``test_ph0_out``
+that suits the phase behind it (Nilgai-RF Interface, section 8).
 
 4. Resets and sequences
 -----------------------

@@ -410,13 +410,22 @@ Bits         Chains  Registers               Phase
 ===========  ======  ======================  =================================
 
 Each chain holds at most 500 flops. ``scan_out`` is tied to 0 in the RTL and
-connected when the chains are stitched. ``scan_en``, ``scan_in`` and
-``scan_out`` are timed against ``test_ph0_out``. Every change of
-``scan_en`` and ``scan_in``, and every strobe of ``scan_out``, falls after
-the rising edge of ``shift_ph3`` and before the next rising edge of
-``shift_ph0``, that is between 3.75 ns and 5 ns after a rising edge of
-``test_ph0_out``. The setup and hold margins inside that window are those of
-the ``shift`` constraints.
+connected when the chains are stitched. In shift every pin is timed against
+``test_ph0_out``, on the edge that lies furthest from the phase of the
+logic behind the pin, as listed below. Inputs change 200 to 500 ps after
+the edge, and outputs are strobed 600 to 400 ps before it.
+
+==============================  ===================  ===================
+Logic behind the pin            Inputs change after  Outputs strobed
+                                                     before
+==============================  ===================  ===================
+Top, slices 0, 1, 4 and 5       falling edge         rising edge
+(``shift_ph0``, ``shift_ph1``)
+Slices 2, 3, 6 and 7            rising edge          falling edge
+(``shift_ph2``, ``shift_ph3``)
+==============================  ===================  ===================
+
+Write data bits [128s+127:128s] of each write port go to slice s.
 
 Shift is left with all three resets asserted and all three clocks running,
 because the scan flops have no asynchronous reset and hold shifted data.
