@@ -415,15 +415,12 @@ connected when the chains are stitched. In shift every pin is timed against
 logic behind the pin, as listed below. Inputs change 200 to 500 ps after
 the edge, and outputs are strobed 600 to 400 ps before it.
 
-==============================  ===================  ===================
-Logic behind the pin            Inputs change after  Outputs strobed
-                                                     before
-==============================  ===================  ===================
-Top, slices 0, 1, 4 and 5       falling edge         rising edge
-(``shift_ph0``, ``shift_ph1``)
-Slices 2, 3, 6 and 7            rising edge          falling edge
-(``shift_ph2``, ``shift_ph3``)
-==============================  ===================  ===================
+============================================  ===================  =======================
+Logic behind the pin                          Inputs change after  Outputs strobed before
+============================================  ===================  =======================
+Top and slices 0, 1, 4 and 5 (phases 0, 1)    falling edge         rising edge
+Slices 2, 3, 6 and 7 (phases 2, 3)            rising edge          falling edge
+============================================  ===================  =======================
 
 Write data bits [128s+127:128s] of each write port go to slice s.
 
