@@ -15,11 +15,11 @@ case through the plan, step by step or by arithmetic. Rows DR-1 to DR-10
 come from the first review and rows DR-11 to DR-13 from a second review of
 the plan. Both reviews worked their cases at the plan's eight banks, and
 the Nilgai-RF Specification, section 4.3, repeats the reallocation cases at
-ten. Rows DR-14 to DR-33 are faults found during design, by placement and
+ten. Rows DR-14 to DR-35 are faults found during design, by placement and
 routing runs, by sign-off and the project's own checks, by the protocol
 models, by the testbench or by reasoning over the RTL. Every fix is part of
 the Nilgai-RF Specification, the Nilgai-RF Interface, the RTL or the flow.
-Rows DR-23, DR-24, DR-31 and DR-32 are still open. The last column names the test, model
+Rows DR-23, DR-24, DR-31, DR-32, DR-34 and DR-35 are still open. The last column names the test, model
 or run that covers the case.
 
 .. list-table::
@@ -416,6 +416,27 @@ or run that covers the case.
        4ee89d9).
      - Bench runs ``bist_fault`` and ``resets``; 30 of 30 slice mutants
        caught.
+   * - DR-34
+     - Synthesis mapped the core reset synchronizer's test-mode bypass,
+       ``test_mode ? rst_n : stage_q[1]``, into an OA222 with the consensus
+       term ``!rst_n | stage_q[1]``. While ``test_mode`` is 0 the function is
+       the synchronizer's output, but ``rst_n`` keeps a structural path around
+       the synchronizer to about 2,000 registers with a synchronous reset.
+     - high
+     - Open. The bypass needs an instantiated mux cell, as the clock muxes
+       have, and a new top build.
+     - Sign-off check crossings, run nilgai_rf-route-4. The miss stands in
+       ``signoff/pending``.
+   * - DR-35
+     - Sign-off charges each slice with the 74.9 mW of its own run (615 mW in
+       all) and reads 3.25% and 4.11% of drop at slice 3's supply pins,
+       against the top's 1.4%. The project's own drop run took 268 mW and
+       read 1.15% and 1.48%.
+     - high
+     - Open. The top's mesh and its vias to the slices' M6 straps need more
+       metal or more bumps, and the own run must take sign-off's power.
+     - Sign-off check ir, run nilgai_rf-route-4. The miss stands in
+       ``signoff/pending``.
 
 2. Points without a failing case
 --------------------------------
