@@ -751,6 +751,10 @@ rf_slice-signoff-1). The open items at freeze are listed below.
   (section 11).
 - The straight write data into the slices misses setup at SS and hold at FF
   (section 11).
+- The reset crossing of ``rst_n`` fails in sign-off, because synthesis gave
+  the synchronizer's test-mode bypass a consensus term (design review DR-34).
+- The static drop at the slices' supply pins is 3.25% and 4.11% at the top
+  against 1.4% (design review DR-35).
 
 One RTL change followed the freeze. Commit 597f832 moved the bank hold and
 the pairwise bank matches from R0 into R1 and rewrote the range check, with
