@@ -39,10 +39,10 @@ source [file join [file dirname [info script]] margins.sdc]
 # Tester window
 # ------------------------------------------------------------------------------
 
-# Every pin is timed against the edge of test_ph0_out that lies furthest from
-# the phase behind it. Inputs into shift_ph0 and shift_ph1 logic change 200 to
-# 500 ps after the falling edge, and inputs into shift_ph2 and shift_ph3 logic
-# after the rising edge. Outputs launched by shift_ph0 and shift_ph1 are
+# The tester drives and strobes each pin on the edge of test_ph0_out that
+# suits the phase behind it. Inputs into shift_ph0 and shift_ph1 logic change
+# 200 to 500 ps after the falling edge, and inputs into shift_ph2 and shift_ph3
+# logic after the rising edge. Outputs launched by shift_ph0 and shift_ph1 are
 # strobed 600 to 400 ps before the rising edge, and those launched by
 # shift_ph2 and shift_ph3 before the falling edge. With ideal clocks that
 # leaves these margins in ps:
