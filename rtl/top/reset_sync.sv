@@ -21,6 +21,23 @@ module reset_sync (
     end
   end
 
-  assign rst_n_out = test_mode ? rst_n_in : stage_q[1];
+  // The bypass is an instantiated mux cell, as the clock muxes are. Left to
+  // synthesis, it was mapped into an OA222 with the consensus term
+  // (!rst_n_in | stage_q[1]), a structural path from the pin around the
+  // synchronizer to every register with a synchronous reset.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_select_inv (
+    .A  (test_mode),
+    .Y  (test_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (stage_q[1]),
+    .A2 (test_mode_n),
+    .B1 (rst_n_in),
+    .B2 (test_mode),
+    .Y  (rst_n_out)
+  );
 
 endmodule
