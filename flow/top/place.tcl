@@ -166,8 +166,20 @@ while {[gets $plan line] >= 0} {
 close $plan
 
 # Register-port tail
-set anchor [$block findInst {u_csr_port.rdata_q\[0\]$_DFFE_PP_}]
-set partner [$block findInst {u_csr_port.csr_rdata_q\[0\]$_DFFE_PP_}]
+# Synthesis names each register after its RTL name with a suffix for its
+# kind of flop (enable, synchronous reset), which the RTL decides.
+proc register_inst {block base} {
+  set found {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string first "$base\$" $name] == 0} {
+      lappend found $inst
+    }
+  }
+  return [expr {[llength $found] == 1 ? [lindex $found 0] : "NULL"}]
+}
+set anchor [register_inst $block {u_csr_port.rdata_q\[0\]}]
+set partner [register_inst $block {u_csr_port.csr_rdata_q\[0\]}]
 if {$anchor eq "NULL" || $partner eq "NULL" || [$partner getName] ni $register_flops} {
   flow_fail "register port read data flops not found for the csr_clk chain"
 }
