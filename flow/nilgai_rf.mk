@@ -216,14 +216,31 @@ $(TOP_PICTURE): $(TOP_OUT)/final.gds $(TOP_ROOT)/flow/scripts/top_picture.py
 TOP_SIGNOFF_OUT := $(TOP_ROOT)/build/signoff/nilgai_rf
 
 $(TOP_SIGNOFF_OUT)/report.json: $(TOP_OUT)/final.gds $(TOP_OUT)/final.def $(TOP_OUT)/synth.v \
-                                $(TOP_ROOT)/signoff/nilgai_rf.toml
+                                $(TOP_ROOT)/signoff/nilgai_rf.toml $(TOP_OUT)/bumps.toml
 	@while ps -eo args | grep "signoff.cli" | grep " run " | grep -v -e "--only" -e "--early" -e grep | grep -q .; do sleep 60; done
 	cd $(TOP_ROOT) && signoff run signoff/nilgai_rf.toml -j $(THREADS) --out $(TOP_SIGNOFF_OUT) \
 	  > $(TOP_LOGS)/signoff.log 2>&1 || { tail -40 $(TOP_LOGS)/signoff.log; exit 1; }
 	@tail -40 $(TOP_LOGS)/signoff.log
 
-$(TOP_OUT)/bumps.toml: $(TOP_OUT)/1_floorplan.def $(TOP_ROOT)/flow/scripts/top_bumps.py
-	$(PYTHON) $(TOP_ROOT)/flow/scripts/top_bumps.py $(TOP_OUT)/1_floorplan.def $@
+# Sign-off reads the feed points from its committed copy, which must equal
+# the ones that this floorplan gives.
+TOP_BUMPS_COPY ?= $(TOP_ROOT)/signoff/nilgai_rf_bumps.toml
+
+$(TOP_OUT)/bumps.toml: $(TOP_OUT)/1_floorplan.def $(TOP_ROOT)/flow/scripts/top_bumps.py $(TOP_BUMPS_COPY)
+	$(PYTHON) $(TOP_ROOT)/flow/scripts/top_bumps.py $(TOP_OUT)/1_floorplan.def $@.new
+	@cmp -s $@.new $(TOP_BUMPS_COPY) || { echo "bumps: $(TOP_BUMPS_COPY) differs from the floorplan's feed points in $@.new"; exit 1; }
+	@mv $@.new $@
+
+# The comparison fails on a copy with one feed point moved
+TOP_BUMPS_FAULT := $(TOP_ROOT)/build/faults/bumps_moved.toml
+.PHONY: top-bumps-faults
+top-bumps-faults: $(TOP_OUT)/1_floorplan.def
+	@mkdir -p $(dir $(TOP_BUMPS_FAULT))
+	@sed '0,/"M9", \([0-9.]*\), /s//"M9", 1.000, /' $(TOP_BUMPS_COPY) > $(TOP_BUMPS_FAULT)
+	@! cmp -s $(TOP_BUMPS_FAULT) $(TOP_BUMPS_COPY) || { echo "top-bumps-faults: the fault left the copy unchanged"; exit 1; }
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -s $(TOP_OUT)/bumps.toml TOP_BUMPS_COPY=$(TOP_BUMPS_FAULT) > /dev/null 2>&1; then \
+	  echo "top-bumps-faults: a moved feed point passed"; exit 1; fi
+	@echo "top-bumps-faults: a moved feed point fails the comparison"
 
 $(TOP_OUT)/floorplan_check.txt: $(TOP_OUT)/2_place.def $(TOP_ROOT)/flow/scripts/top_floorplan_check.py
 	$(PYTHON) $(TOP_ROOT)/flow/scripts/top_floorplan_check.py --def $(TOP_OUT)/2_place.def \

@@ -2,7 +2,7 @@
 # nilgai_rf.toml    Top-level sign-off configuration
 # ------------------------------------------------------------------------------
 
-include  = "signoff/nilgai_rf.limits.toml"
+include  = ["signoff/nilgai_rf.limits.toml", "signoff/nilgai_rf_bumps.toml"]
 design   = "design.json"
 patience = 4
 
@@ -158,75 +158,11 @@ reason = "scan flops are swapped in and stitched by location after the first pla
 # Power
 # ------------------------------------------------------------------------------
 
-# Bumps alternate VDD and VSS on a 50 um pitch, and each feeds the two M9
-# straps of its own net under its 16 um pad. These points are the ones that
-# flow/scripts/top_bumps.py finds on the floorplan (1025 x 326 um die, no
-# pad past the die edge), and must be copied again when the die or the mesh
-# moves.
+# The bumps alternate VDD and VSS on a 50 um pitch in an array centred on
+# the die, and each 16 um pad feeds the three M9 straps of its own net under
+# it at four points along each. The feed points are in the included
+# nilgai_rf_bumps.toml, which flow/scripts/top_bumps.py writes from the
+# floorplan.
 [power]
 workload = "test=workload"
 
-sources.VDD = [
-  ["M9",   32.5,  25.0], ["M9",   22.5,  25.0], ["M9",  132.5,  25.0], ["M9",  122.5,  25.0],
-  ["M9",  232.5,  25.0], ["M9",  222.5,  25.0], ["M9",  332.5,  25.0], ["M9",  322.5,  25.0],
-  ["M9",  432.5,  25.0], ["M9",  422.5,  25.0], ["M9",  532.5,  25.0], ["M9",  522.5,  25.0],
-  ["M9",  632.5,  25.0], ["M9",  622.5,  25.0], ["M9",  732.5,  25.0], ["M9",  722.5,  25.0],
-  ["M9",  832.5,  25.0], ["M9",  822.5,  25.0], ["M9",  932.5,  25.0], ["M9",  922.5,  25.0],
-  ["M9",   82.5,  75.0], ["M9",   72.5,  75.0], ["M9",  182.5,  75.0], ["M9",  172.5,  75.0],
-  ["M9",  282.5,  75.0], ["M9",  272.5,  75.0], ["M9",  382.5,  75.0], ["M9",  372.5,  75.0],
-  ["M9",  482.5,  75.0], ["M9",  472.5,  75.0], ["M9",  582.5,  75.0], ["M9",  572.5,  75.0],
-  ["M9",  682.5,  75.0], ["M9",  672.5,  75.0], ["M9",  782.5,  75.0], ["M9",  772.5,  75.0],
-  ["M9",  882.5,  75.0], ["M9",  872.5,  75.0], ["M9",  982.5,  75.0], ["M9",  972.5,  75.0],
-  ["M9",   32.5, 125.0], ["M9",   22.5, 125.0], ["M9",  132.5, 125.0], ["M9",  122.5, 125.0],
-  ["M9",  232.5, 125.0], ["M9",  222.5, 125.0], ["M9",  332.5, 125.0], ["M9",  322.5, 125.0],
-  ["M9",  432.5, 125.0], ["M9",  422.5, 125.0], ["M9",  532.5, 125.0], ["M9",  522.5, 125.0],
-  ["M9",  632.5, 125.0], ["M9",  622.5, 125.0], ["M9",  732.5, 125.0], ["M9",  722.5, 125.0],
-  ["M9",  832.5, 125.0], ["M9",  822.5, 125.0], ["M9",  932.5, 125.0], ["M9",  922.5, 125.0],
-  ["M9",   82.5, 175.0], ["M9",   72.5, 175.0], ["M9",  182.5, 175.0], ["M9",  172.5, 175.0],
-  ["M9",  282.5, 175.0], ["M9",  272.5, 175.0], ["M9",  382.5, 175.0], ["M9",  372.5, 175.0],
-  ["M9",  482.5, 175.0], ["M9",  472.5, 175.0], ["M9",  582.5, 175.0], ["M9",  572.5, 175.0],
-  ["M9",  682.5, 175.0], ["M9",  672.5, 175.0], ["M9",  782.5, 175.0], ["M9",  772.5, 175.0],
-  ["M9",  882.5, 175.0], ["M9",  872.5, 175.0], ["M9",  982.5, 175.0], ["M9",  972.5, 175.0],
-  ["M9",   32.5, 225.0], ["M9",   22.5, 225.0], ["M9",  132.5, 225.0], ["M9",  122.5, 225.0],
-  ["M9",  232.5, 225.0], ["M9",  222.5, 225.0], ["M9",  332.5, 225.0], ["M9",  322.5, 225.0],
-  ["M9",  432.5, 225.0], ["M9",  422.5, 225.0], ["M9",  532.5, 225.0], ["M9",  522.5, 225.0],
-  ["M9",  632.5, 225.0], ["M9",  622.5, 225.0], ["M9",  732.5, 225.0], ["M9",  722.5, 225.0],
-  ["M9",  832.5, 225.0], ["M9",  822.5, 225.0], ["M9",  932.5, 225.0], ["M9",  922.5, 225.0],
-  ["M9",   82.5, 275.0], ["M9",   72.5, 275.0], ["M9",  182.5, 275.0], ["M9",  172.5, 275.0],
-  ["M9",  282.5, 275.0], ["M9",  272.5, 275.0], ["M9",  382.5, 275.0], ["M9",  372.5, 275.0],
-  ["M9",  482.5, 275.0], ["M9",  472.5, 275.0], ["M9",  582.5, 275.0], ["M9",  572.5, 275.0],
-  ["M9",  682.5, 275.0], ["M9",  672.5, 275.0], ["M9",  782.5, 275.0], ["M9",  772.5, 275.0],
-  ["M9",  882.5, 275.0], ["M9",  872.5, 275.0], ["M9",  982.5, 275.0], ["M9",  972.5, 275.0],
-]
-sources.VSS = [
-  ["M9",   77.5,  25.0], ["M9",   67.5,  25.0], ["M9",  177.5,  25.0], ["M9",  167.5,  25.0],
-  ["M9",  277.5,  25.0], ["M9",  267.5,  25.0], ["M9",  377.5,  25.0], ["M9",  367.5,  25.0],
-  ["M9",  477.5,  25.0], ["M9",  467.5,  25.0], ["M9",  577.5,  25.0], ["M9",  567.5,  25.0],
-  ["M9",  677.5,  25.0], ["M9",  667.5,  25.0], ["M9",  777.5,  25.0], ["M9",  767.5,  25.0],
-  ["M9",  877.5,  25.0], ["M9",  867.5,  25.0], ["M9",  977.5,  25.0], ["M9",  967.5,  25.0],
-  ["M9",   27.5,  75.0], ["M9",   17.5,  75.0], ["M9",  127.5,  75.0], ["M9",  117.5,  75.0],
-  ["M9",  227.5,  75.0], ["M9",  217.5,  75.0], ["M9",  327.5,  75.0], ["M9",  317.5,  75.0],
-  ["M9",  427.5,  75.0], ["M9",  417.5,  75.0], ["M9",  527.5,  75.0], ["M9",  517.5,  75.0],
-  ["M9",  627.5,  75.0], ["M9",  617.5,  75.0], ["M9",  727.5,  75.0], ["M9",  717.5,  75.0],
-  ["M9",  827.5,  75.0], ["M9",  817.5,  75.0], ["M9",  927.5,  75.0], ["M9",  917.5,  75.0],
-  ["M9",   77.5, 125.0], ["M9",   67.5, 125.0], ["M9",  177.5, 125.0], ["M9",  167.5, 125.0],
-  ["M9",  277.5, 125.0], ["M9",  267.5, 125.0], ["M9",  377.5, 125.0], ["M9",  367.5, 125.0],
-  ["M9",  477.5, 125.0], ["M9",  467.5, 125.0], ["M9",  577.5, 125.0], ["M9",  567.5, 125.0],
-  ["M9",  677.5, 125.0], ["M9",  667.5, 125.0], ["M9",  777.5, 125.0], ["M9",  767.5, 125.0],
-  ["M9",  877.5, 125.0], ["M9",  867.5, 125.0], ["M9",  977.5, 125.0], ["M9",  967.5, 125.0],
-  ["M9",   27.5, 175.0], ["M9",   17.5, 175.0], ["M9",  127.5, 175.0], ["M9",  117.5, 175.0],
-  ["M9",  227.5, 175.0], ["M9",  217.5, 175.0], ["M9",  327.5, 175.0], ["M9",  317.5, 175.0],
-  ["M9",  427.5, 175.0], ["M9",  417.5, 175.0], ["M9",  527.5, 175.0], ["M9",  517.5, 175.0],
-  ["M9",  627.5, 175.0], ["M9",  617.5, 175.0], ["M9",  727.5, 175.0], ["M9",  717.5, 175.0],
-  ["M9",  827.5, 175.0], ["M9",  817.5, 175.0], ["M9",  927.5, 175.0], ["M9",  917.5, 175.0],
-  ["M9",   77.5, 225.0], ["M9",   67.5, 225.0], ["M9",  177.5, 225.0], ["M9",  167.5, 225.0],
-  ["M9",  277.5, 225.0], ["M9",  267.5, 225.0], ["M9",  377.5, 225.0], ["M9",  367.5, 225.0],
-  ["M9",  477.5, 225.0], ["M9",  467.5, 225.0], ["M9",  577.5, 225.0], ["M9",  567.5, 225.0],
-  ["M9",  677.5, 225.0], ["M9",  667.5, 225.0], ["M9",  777.5, 225.0], ["M9",  767.5, 225.0],
-  ["M9",  877.5, 225.0], ["M9",  867.5, 225.0], ["M9",  977.5, 225.0], ["M9",  967.5, 225.0],
-  ["M9",   27.5, 275.0], ["M9",   17.5, 275.0], ["M9",  127.5, 275.0], ["M9",  117.5, 275.0],
-  ["M9",  227.5, 275.0], ["M9",  217.5, 275.0], ["M9",  327.5, 275.0], ["M9",  317.5, 275.0],
-  ["M9",  427.5, 275.0], ["M9",  417.5, 275.0], ["M9",  527.5, 275.0], ["M9",  517.5, 275.0],
-  ["M9",  627.5, 275.0], ["M9",  617.5, 275.0], ["M9",  727.5, 275.0], ["M9",  717.5, 275.0],
-  ["M9",  827.5, 275.0], ["M9",  817.5, 275.0], ["M9",  927.5, 275.0], ["M9",  917.5, 275.0],
-]
