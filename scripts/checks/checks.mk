@@ -164,7 +164,10 @@ IR_VOLTS := $(shell zcat -f $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib
 TT_LIBS  := $(call corner_libs,TT)
 SLICE_TYP_VIEW ?= $(or $(wildcard $(SLICE_BUILD)/rf_slice_typ.lib),$(SLICE_VIEW))
 
-IR_LAYER_RES := M8 8.4e-3 M9 8.9e-3
+# The platform gives M8 and M9 no resistance. They take sign-off's, 0.01
+# (kilohm per um at the minimum width, 0.4 ohm a square); the extraction
+# rules' 8.4e-3 and 8.9e-3 read the top's drop lower than sign-off did.
+IR_LAYER_RES := M8 1.0e-2 M9 1.0e-2
 
 # The slice abstract also shows its M1 and M2 rail ends as supply pins,
 # which the top's grid never reaches. The top's run takes a copy with the M6
@@ -224,6 +227,15 @@ else
 endif
 	@touch $@
 
+# Sign-off charges each slice with the power of its own sign-off run, so the
+# functional run at the top does too, and fails without that report. In
+# shift, where sign-off runs no workload, each slice takes the power of the
+# slice's own drop run.
+IR_SLICE_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/rf_slice/report.json
+ir_slice_watts_func  = $$($(PYTHON) -c "import json, sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'] / 1000)" $(IR_SLICE_SIGNOFF))
+ir_slice_watts_shift = $$(awk '/^cell_power_mw|^fixed_power_mw/ {sum += $$2} END {print sum / 1000}' $(2))
+ir_slice_watts = $(call ir_slice_watts_$(1),$(1),$(2))
+
 # $(call ir_mode,mode)
 define ir_mode
 $(IR_OUT)/rf_slice_$(1).txt: $(IR_OUT)/sources.done $(CHECKS_DIR)/ir_drop.tcl FORCE_IR
@@ -242,7 +254,7 @@ $(IR_OUT)/nilgai_rf_$(1).txt: $(IR_OUT)/rf_slice_$(1).txt
 	IR_LEFS="$(KIT_LEFS) $(IR_OUT)/rf_slice.lef" IR_LIBS="$(TT_LIBS) $(SLICE_TYP_VIEW)" IR_DEF=$(TOP_DEF) \
 	IR_SDC=$(CHECKS_ROOT)/constraints/nilgai_rf/$(1).sdc IR_ACTIVITY_CLOCK=$(word 2,$(IR_$(1)_CLOCKS)) \
 	IR_ACTIVITY=$(IR_ACTIVITY) IR_VCD= IR_VCD_SCOPE= IR_POWER_LIST= IR_MACRO_POWER= IR_ACCESSES=0 \
-	IR_BLOCK_POWER="rf_slice $$$$(awk '/^cell_power_mw|^fixed_power_mw/ {sum += $$$$2} END {print sum / 1000}' $$<)" \
+	IR_BLOCK_POWER="rf_slice $$(call ir_slice_watts,$(1),$$<)" \
 	IR_VSRC_VDD=$(IR_OUT)/nilgai_rf_VDD.vsrc IR_VSRC_VSS=$(IR_OUT)/nilgai_rf_VSS.vsrc \
 	  $$(call run_pnr,$(CHECKS_DIR)/ir_drop.tcl,$(IR_OUT)/nilgai_rf_$(1).log)
 
