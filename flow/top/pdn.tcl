@@ -17,12 +17,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 1.50
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.50
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.70
-# M8 and M9 carry no signal, so their straps stand at the wide-metal
-# spacing of 1 um: each rail has a 1.6 um strap every 5.2 um, and every
-# 16 um bump pad covers three straps of its own net. With half as many
-# straps, sign-off read a drop of 3.25% on VDD and 4.11% on VSS at the
-# slices' pins against a limit of 1.4% (run nilgai_rf-route-4).
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 5.2 -offset 4.20
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.400 -pitch 10.0 -offset 4.20
+# M9 carries no signal, so its straps stand at the wide-metal spacing of
+# 1 um: each rail has a 1.6 um strap every 5.2 um, and every 16 um bump pad
+# covers three straps of its own net. With half as many, sign-off read a
+# drop of 3.25% on VDD and 4.11% on VSS at the slices' pins against a limit
+# of 1.4% (run nilgai_rf-route-4). M8 keeps its 10 um pitch: at 5.2 um its
+# vias to the M7 straps changed the global route of the trunks, and the
+# worst slack at global route went from -83.0 to -109.3 ps (runs
+# nilgai_rf-groute-6 and nilgai_rf-groute-7).
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 5.2 -offset 2.50
 
 # V6 and V7 cuts at the default pitch break the cut spacing rule, and V8
