@@ -19,7 +19,7 @@ ten. Rows DR-14 to DR-35 are faults found during design, by placement and
 routing runs, by sign-off and the project's own checks, by the protocol
 models, by the testbench or by reasoning over the RTL. Every fix is part of
 the Nilgai-RF Specification, the Nilgai-RF Interface, the RTL or the flow.
-Rows DR-23, DR-24, DR-31, DR-32, DR-34 and DR-35 are still open. The last column names the test, model
+Rows DR-23, DR-24, DR-31, DR-32 and DR-35 are still open. The last column names the test, model
 or run that covers the case.
 
 .. list-table::
@@ -400,12 +400,16 @@ or run that covers the case.
        read data, 6,144 pins, run straight between the pins and the slices,
        which sit 2.16 um from the north and south edges, and the request
        ports meet the R0 logic directly. The scan enable's branches to the
-       far slices are unbuffered (1.99 ns of slew), because the scan enable
-       is constant in both modes and the repairs do not see it.
+       far slices were unbuffered (1.99 ns of slew in nilgai_rf-route-4),
+       because the scan enable is constant in both modes and the repairs do
+       not see it.
      - medium
-     - Open. Port buffers in the rows between the pins and the slices, and a
-       scan enable tree built for slew, are the next layout change.
-     - Run nilgai_rf-route-4. The misses stand in ``signoff/pending``.
+     - Open. The scan enable meets the slew limit from nilgai_rf-route-5 on;
+       46 pins of the grant trunk and the test clock divider still break it.
+       Port buffers in the rows between the pins and the slices are the next
+       layout change.
+     - Runs nilgai_rf-route-4 and nilgai_rf-route-5. The misses stand in
+       ``signoff/pending``.
    * - DR-33
      - The slice's BIST compare and fill logic differed from a good design
        only on a faulty memory, which the bench could not make, so five
@@ -423,10 +427,10 @@ or run that covers the case.
        the synchronizer's output, but ``rst_n`` keeps a structural path around
        the synchronizer to about 2,000 registers with a synchronous reset.
      - high
-     - Open. The bypass needs an instantiated mux cell, as the clock muxes
-       have, and a new top build.
-     - Sign-off check crossings, run nilgai_rf-route-4. The miss stands in
-       ``signoff/pending``.
+     - The bypass is an inverter and an AO22 instantiated in the RTL, as the
+       clock muxes are, which synthesis keeps (commit 7a2ce04).
+     - Sign-off check crossings, which failed in run nilgai_rf-route-4 and
+       passes in nilgai_rf-route-5.
    * - DR-35
      - Sign-off charges each slice with the 74.9 mW of its own run (615 mW in
        all) and reads 3.25% and 4.11% of drop at slice 3's supply pins,

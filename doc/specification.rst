@@ -751,9 +751,10 @@ rf_slice-signoff-1). The open items at freeze are listed below.
   (section 11).
 - The straight write data into the slices misses setup at SS and hold at FF
   (section 11).
-- The reset crossing of ``rst_n`` fails in sign-off, because synthesis gave
-  the synchronizer's test-mode bypass a consensus term (design review DR-34).
-- The static drop at the slices' supply pins is 3.25% and 4.11% at the top
+- The reset crossing of ``rst_n`` failed in sign-off, because synthesis gave
+  the synchronizer's test-mode bypass a consensus term (design review DR-34,
+  fixed by the second change below).
+- The static drop at the slices' supply pins was 3.25% and 4.11% at the top
   against 1.4% (design review DR-35).
 
 One RTL change followed the freeze. Commit 597f832 moved the bank hold and
@@ -762,3 +763,11 @@ the sign-off timing of run nilgai_rf-route-2 as its reason. The arbiter
 registers the banks that map operations block and compares the registered
 bank one-hots itself, so every request meets the same outcome in the same
 cycle as before, and the bench passes unchanged.
+
+A second RTL change followed, with the crossings failure of ``rst_n`` in the
+whole sign-off run of nilgai_rf-route-4 as its reason. Commit 7a2ce04 makes
+the reset synchronizer's test-mode bypass an inverter and an AO22
+instantiated from the kit, as the clock muxes are, so that synthesis keeps
+the mux and adds no path from the pin around the synchronizer. The function
+is unchanged, and the bench passes all its runs. Sign-off's crossings check
+passes on the rebuilt top (run nilgai_rf-route-5).

@@ -1,0 +1,155 @@
+.. ------------------------------------------------------------------------------
+.. nilgai_rf-route-7.rst    Rebuilt top: reset bypass cell, M9 mesh, sign-off
+.. ------------------------------------------------------------------------------
+
+=====================================================================
+nilgai_rf-route-7: reset bypass cell, denser M9 and centred bumps
+=====================================================================
+
+1. Rebuild
+==========
+
+Both levels were built again from a clean checkout by their make targets.
+The slice's flow gave the same layout as before: its whole sign-off run
+(rf_slice-signoff-3, commit d68082c, 55 minutes at ``-j 6``) ends SIGNOFF
+PASS with the figures of rf_slice-signoff-2 to the last digit (setup
++21.0 ps, hold +8.4 ps, 74.9 mW, drop 0.66%, 10,364 synthesized cells,
+364,639 um of wire), and ``--record`` left ``runs/signoff.csv`` unchanged.
+
+Three top layouts followed, each from synthesis to GDS in about 25
+minutes on eight threads:
+
+=======  =======  =========================================  ===================
+Run      Commit   Change                                     Kept
+=======  =======  =========================================  ===================
+route-5  b132c31  reset bypass as an instantiated mux cell   replaced by route-7
+route-6  c0c7ee8  M8 and M9 straps at 5.2 um, centred bumps  no (global route)
+route-7  0ce60c2  M9 alone at 5.2 um, centred bumps          whole sign-off run
+=======  =======  =========================================  ===================
+
+===============  ======  =======  =======  =====  ======
+Stage            WNS SS  Hold SS  Hold FF  Stall  Grants
+===============  ======  =======  =======  =====  ======
+place            +30.8   -8.7     (n/a)    +83.6  +203.7
+tree             -85.0   -155.2   -86.6    +63.9  +4.2
+groute-6 (5, 7)  -83.0   -37.6    -36.5    +97.8  -83.0
+groute-7 (6)     -109.3  -65.4    -41.4    +29.0  -44.8
+route-5 (flow)   -59.5   -59.3    -23.2    +99.4  -35.4
+route-6 (flow)   -104.9  -95.4    -27.1    +38.7  -32.2
+route-7 (flow)   -59.8   -59.3    -23.1    +99.3  -36.8
+===============  ======  =======  =======  =====  ======
+
+All figures are in ps and are the flow's own, from sessions with both
+corners loaded and constraints read before any wire (DR-31); sign-off's
+follow in sections 2 and 4. Placement and the tree are the same in all
+three runs.
+
+2. Reset bypass (route-5)
+=========================
+
+The reset synchronizer's test-mode bypass is now an inverter and an AO22
+instantiated in the RTL, as the clock muxes are (commit 7a2ce04; reason:
+the crossings failure of rst_n in route-4's whole run). Synthesis keeps
+the cells, and now maps the registers with a synchronous reset as such,
+so ``csr_rdata_q`` is named ``$_SDFFE_PP0P_`` instead of ``$_DFFE_PP_``;
+placement found the register port's chain tail by that suffix and stopped,
+until it looked the flops up by their RTL name (commit b132c31).
+
+``signoff run --only slack,electrical,crossings`` on route-5, in a folder
+of its own:
+
+.. code-block:: text
+
+   FAIL  crossings    10 of 11 items passed
+         fail pending/reset/rst_n: nothing fails under the pending row ...: remove the row
+   OPEN  electrical   10 of 13 items passed
+         fail slew/func/SS: 46 pins over; worst rebuffer23877/A 0.406 ns (at most 0.32)
+         fail port_buffers: 6329 ports meet logic with no buffer or pad between
+   FAIL  slack        38 of 43 items passed
+         fail pending/*/shift/*: nothing fails under the pending row ...: remove the row
+         fail setup/func/SS: -0.054944 ns, wr_req_reg[4] to u_request_ports.port_range_ok[4]; 217 endpoints miss
+         fail hold/func/SS: -0.002292 ns, wr_req_data0[894] to u_slice6/wr_data0[126]; 6 endpoints miss
+         fail hold/func/TT: -0.024909 ns, wr_req_data0[894] to u_slice6/wr_data0[126]; 62 endpoints miss
+         fail hold/func/FF: -0.034475 ns, wr_req_data0[894] to u_slice6/wr_data0[126]; 708 endpoints miss
+
+The reset crossing passes, and so does every shift-mode timing item (setup
++61.5 ps, hold +10.7 ps at FF), so both rows left ``signoff/pending``. The
+scan enable no longer breaks the slew limit; the 46 pins over are the
+repeaters and registers of the grant trunk's column 0 and the test clock
+divider's phase registers.
+
+The R0 request paths now miss setup by 54.9 ps (17.4 ps in route-4). The
+worst grow path carries two hold buffers (48 and 30 ps at SS) behind the
+request pin, and the realloc grow registers, which have a synchronous
+reset, now appear among the worst paths. The straight write data windows,
+worst setup at SS and hold at FF for each slice (ps, from sign-off's
+tables):
+
+=====  ========  =======  =====
+Slice  Setup SS  Hold FF  Sum
+=====  ========  =======  =====
+0      +8.4      -2.1     +6.3
+1      +12.5     -9.9     +2.6
+2      +26.5     -34.1    -7.6
+3      -25.1     -20.0    -45.1
+4      +5.4      +0.3     +5.7
+5      +13.5     -10.5    +3.0
+6      +27.2     -34.5    -7.3
+7      -25.2     -19.9    -45.1
+=====  ========  =======  =====
+
+Where the sum is negative, no clock delay and no buffer can close both
+ends: a delay that helps hold at FF costs about twice as much setup at SS.
+The grant trunk's column 0 also misses setup into slice 0 (-31.9 ps).
+
+3. Supply grid and bumps
+========================
+
+Route-4's whole run read 3.25% (VDD) and 4.11% (VSS) of static drop at
+the slices' pins against 1.4%. The project's drop script was run on the
+top's floorplan in scratch copies, with each slice at the 74.9 mW of its
+sign-off run and M8 and M9 at sign-off's resistance; it reads the same
+nodes as sign-off:
+
+=============================  ==================================  =====  =====
+Grid                           Bumps                               VDD %  VSS %
+=============================  ==================================  =====  =====
+M8 and M9 at 10 um (route-4)   old array, one point a strap        2.87   4.05
+M8 and M9 at 10 um             centred array, four points a strap  1.33   1.15
+M9 at 5.2 um                   old array, one point a strap        2.06   2.76
+M9 at 5.2 um (route-7)         centred array, four points a strap  0.83   0.90
+M8 and M9 at 5.2 um (route-6)  centred array, four points a strap  0.65   0.69
+=============================  ==================================  =====  =====
+
+The old array started 25 um from the lower left corner, so the last bump
+column stood 47 um inside the east end of slices 3 and 7. The centred
+array holds every pad that fits on the die, 147 bumps in 7 rows of 21,
+and each pad feeds the three M9 straps of its net at four points along
+the 16 um it covers. The bump points now live in
+``signoff/nilgai_rf_bumps.toml``, which ``flow/scripts/top_bumps.py``
+writes from the floorplan; ``make top-bumps`` fails when the committed copy
+differs, and CI step ``top-bumps-faults`` shows it failing on a moved
+point.
+
+Route-6 doubled the M8 straps as well. Its vias to the M7 straps changed
+the trunks' global route (groute-7: -109.3 ps against -83.0 ps from the
+same placement and tree), so route-7 keeps M8 at its 10 um pitch and
+doubles M9 alone; its global route is route-5's.
+
+4. Whole sign-off (route-7)
+===========================
+
+``signoff run signoff/nilgai_rf.toml -j 8 --record`` started at 11:55 on
+commit ed0f953. Its results are added here when it ends.
+
+5. A repair of the routed top, not kept
+=======================================
+
+A scripted repair stage on route-7's routed database (scratch copy) read
+the extracted wires before the constraints, as sign-off does. Its own
+figures before any change were -59.4 ps setup and -58.9 ps hold at SS,
+where sign-off reads -54.9 ps and -2.3 ps: the hold misses it sees are the
+read data outputs of slices 3 and 7, which sign-off, with one corner
+loaded, does not see. Its slew repair added 745 buffers, its setup repair
+ended worse (-62.1 ps), and the detailed route of the changed nets started
+with about 47,000 violations. It was stopped, and is not part of the flow.
