@@ -30,3 +30,9 @@ nilgai_rf-cts-4,nilgai_rf,cts,-20.0,-1958.0,-67.3,,,4125.4,5ed8e70,make-built; f
 nilgai_rf-groute-5,nilgai_rf,groute,-34.1,-3709.5,-49.1,,,4153.8,5ed8e70,make-built; one core clock buffer removed by the balance; grant broadcast -34.1 ps; stall +43.4 ps; fast hold -27.8 ps
 nilgai_rf-route-4,nilgai_rf,final,-43.0,-6625.1,-69.9,0,0,4153.8,5ed8e70,make-built; 30464 cells; 0 router violations; flow's own timing; sign-off timing SS setup -19.8 ps and hold -9.7 ps, FF hold -21.6 ps; stall +81.5 ps; grant broadcast +42.1 ps
 rf_slice-signoff-2,rf_slice,signoff,21.0,0.0,8.4,0,0,32224.4,3f4f34f,whole sign-off of the route-2 layout: SIGNOFF PASS; mutants 30 of 30; coverage 100% lines and branches; drop 0.66%; 37 min at -j 10
+rf_slice-signoff-3,rf_slice,signoff,21.0,0.0,8.4,0,0,32224.4,d68082c,whole sign-off of the slice rebuilt on a new machine: SIGNOFF PASS with every figure of rf_slice-signoff-2; 55 min at -j 6
+nilgai_rf-groute-6,nilgai_rf,groute,-83.0,-2762.9,-37.6,,,4362.7,b132c31,reset bypass cell; flow's own figures; fast hold -36.5 ps; stall +97.8 ps; grant broadcast -83.0 ps; also route-7's global route
+nilgai_rf-route-5,nilgai_rf,final,-59.5,-4650.0,-59.3,,,4362.7,b132c31,reset bypass cell; 31561 cells; flow's own figures; sign-off slack/electrical/crossings: setup -54.9 ps SS (R0), hold -34.5 ps FF (straight write data), shift passes, crossings pass
+nilgai_rf-groute-7,nilgai_rf,groute,-109.3,,-65.4,,,,c0c7ee8,M8 and M9 at 5.2 um: the M8 vias to the M7 straps changed the trunks' global route; not kept
+nilgai_rf-route-6,nilgai_rf,final,-104.9,-21471.6,-95.4,,,4376.0,c0c7ee8,M8 and M9 at 5.2 um and centred bumps; flow's own figures; not kept
+nilgai_rf-route-7,nilgai_rf,final,-59.8,-4687.7,-59.3,0,0,4362.7,0ce60c2,M9 at 5.2 um and centred bumps; 31561 cells; flow's own figures; whole sign-off run at ed0f953
