@@ -370,7 +370,7 @@ Reset            Effect when applied alone
 ===============  ==========================================================================
 ``rst_n``        From the fourth rising edge of ``clk`` after ``rst_n`` falls, every ready, stall, response, ``alloc_done`` and ``alloc_error`` output and all read data are 0 until the ports open again. Every access in flight is dropped, an active reallocation ends, and the allocation table, free lists, drain tracking and registers return to their reset values. After the release the maps are initialized, and the ports open 72 ``clk`` cycles after the internal release, which follows the rising edge of ``rst_n`` by the two synchronizer stages. The register port's ``csr_clk`` side is not affected.
 ``csr_rst_n``    ``csr_ack`` and ``csr_rdata`` are 0 and the acknowledge synchronizer is cleared. The core side, its registers and all request traffic are not affected.
-``test_rst_n``   The test clock divider stops, so the shift phases and ``test_ph0_out`` stop. Functional operation is not affected. After the release the divider starts on one ``test_clk`` edge or the next, so the phases must be found from ``test_ph0_out``.
+``test_rst_n``   The test clock divider stops, so the shift phases and ``test_ph0_out`` stop, ``test_ph0_out`` at 0 from the first rising edge of ``test_clk`` after ``test_rst_n`` falls. Functional operation is not affected. After the release the divider starts on one ``test_clk`` edge or the next, so the phases must be found from ``test_ph0_out``.
 ===============  ==========================================================================
 
 No port accepts a transfer while the logic behind it is in reset or

@@ -2117,6 +2117,7 @@ module nilgai_rf_bench
     test_rst_n = 0;
     repeat (2) @(negedge test_clk);
     phase_level = test_ph0_out;
+    bench_check(phase_level === 1'b0, "test_ph0_out not 0 while the test clock divider is in reset");
     repeat (4) begin
       @(negedge test_clk);
       bench_check(test_ph0_out === phase_level, "test_ph0_out moves in test reset");
