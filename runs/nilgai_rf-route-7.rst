@@ -140,7 +140,44 @@ doubles M9 alone; its global route is route-5's.
 ===========================
 
 ``signoff run signoff/nilgai_rf.toml -j 8 --record`` started at 11:55 on
-commit ed0f953. Its results are added here when it ends.
+commit ed0f953, after the slice's whole run had passed. The checks below
+had ended when this record was written (seconds from the start):
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure                      (126 s)
+   PASS  rtl, bench, equiv, coverage                        (816 s)
+   PASS  gatesim      24 of 24 items                        (2473 s)
+   PASS  mutants      2 of 2 items                          (2786 s)
+   PASS  crossings    10 of 10 items                        (3432 s)
+   PASS  grid, lvs                                          (5560 s)
+   PASS  power        5 of 5 items                          (6289 s)
+   PASS  placement, macros                                  (6336 s)
+   PASS  parasitics, corners                                (7609 s)
+   OPEN  electrical   10 of 13 items passed                 (7607 s)
+   OPEN  slack        38 of 42 items passed                 (7609 s)
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.054194 ns, wr_req_reg[4] to u_request_ports.port_range_ok[4]; 219 of 11242 endpoints miss
+   fail hold/func/SS:  -0.000996 ns, wr_req_data0[894] to u_slice6/wr_data0[126]; 3 endpoints miss
+   fail hold/func/TT:  -0.024327 ns, wr_req_data0[894] to u_slice6/wr_data0[126]; 56 endpoints miss
+   fail hold/func/FF:  -0.033658 ns, wr_req_data0[894] to u_slice6/wr_data0[126]; 684 endpoints miss
+   fail slew/func/SS:  46 pins over; worst load_slew10219/A 0.4031 ns (at most 0.32)
+   fail port_buffers:  6329 ports meet logic with no buffer or pad between
+
+Every failure lies under its row in ``signoff/pending``, and every row has
+a failure under it. The reset crossing passes. Shift-mode setup and hold
+pass at every corner. The top's mutants catch 26 of 30 (all) and 18 of 20
+(control), hung runs counted as caught: the first at its bar of 26, the
+second above its bar of 14. The survivors are
+discussed in section 6.
+
+DRC (680 windows at ``-j 8``), the drop (ir), routing and the four timing
+audits (clocks, sdc, constrained, exceptions) had not ended. The audits
+walk each of the 6,345 ports, one mode after the other, and a mode took
+over two hours in a scratch run; the whole run cannot end within the
+session in which the layout is built.
 
 5. A repair of the routed top, not kept
 =======================================
@@ -153,3 +190,28 @@ read data outputs of slices 3 and 7, which sign-off, with one corner
 loaded, does not see. Its slew repair added 745 buffers, its setup repair
 ended worse (-62.1 ps), and the detailed route of the changed nets started
 with about 47,000 violations. It was stopped, and is not part of the flow.
+
+6. Surviving mutants
+====================
+
+- 5 (all): the bank share bound ``first + k * B < high`` stuck at 0. At ten
+  banks no bench request meets a bank shortage; run refused notes that the
+  freed slots cover its shortage case.
+- 8 (all): the drain pending count resets to 2 instead of 0, which gives two
+  more busy cycles after a reset or restore; no bench check counts them.
+- 15 (all): the bypass cell's pin B1 stuck at 0, so the core reset is held
+  in test mode. The interface defines no capture mode, and in shift every
+  scan flop takes its scan input, so no run can tell.
+- 16 (all): phase 0 inverted at its buffer. Caught since commit 7780c10: run
+  resets checks that ``test_ph0_out`` is 0 while the divider is in reset.
+- 99 (control): ``!csr_ack_q`` stuck at 1 in the read data load. Under the
+  four-phase protocol ``rdata_q`` is held while the acknowledge is high, so
+  the extra loads are equal.
+- 100 (control): ``!refuse_banks`` stuck at 1 in the range lowering. Only a
+  request refused for bank shortage would show it, and the bench has none.
+
+Mutant 16's new check was run against the whole run's mutated design
+built with the new bench: run resets fails under mutant 16 and passes with
+none. Mutants 5, 8 and 100 need a bench case that exhausts one bank, and a
+cycle count of the drain wait; mutants 15 and 99 cannot be told apart from
+the design through the interface's modes and protocol.
