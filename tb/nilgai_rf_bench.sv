@@ -1839,6 +1839,29 @@ module nilgai_rf_bench
       bench_check(alloc_last_error == 0, $sformatf("warps %0d and %0d back to %0d segments refused",
                                                    grower, grower + 1, num_banks));
     end
+
+    // Shortages in the upper fields of every bank. Each donor empties and
+    // the grower takes exactly its slots, so that no bank has a free slot;
+    // one more segment then lands in the grower's own bank, in the third
+    // and in the fourth field of its bank share, and is refused.
+    for (int grower = 0; grower < num_banks; grower++) begin
+      alloc_run(grower + 2 * num_banks, 1, 0);
+      alloc_run(grower, 1, 2 * num_banks);
+      alloc_run(grower, 1, 2 * num_banks + 1);
+      bench_check(alloc_last_error == 1, $sformatf("warp %0d to %0d segments not refused (bank %0d short)",
+                                                   grower, 2 * num_banks + 1, grower));
+      alloc_run(grower + 3 * num_banks, 1, 0);
+      alloc_run(grower, 1, 3 * num_banks);
+      alloc_run(grower, 1, 3 * num_banks + 1);
+      bench_check(alloc_last_error == 1, $sformatf("warp %0d to %0d segments not refused (bank %0d short)",
+                                                   grower, 3 * num_banks + 1, grower));
+      alloc_run(grower, 1, num_banks);
+      alloc_run(grower + 2 * num_banks, 1, num_banks);
+      alloc_run(grower + 3 * num_banks, 1, num_banks);
+      bench_check(alloc_last_error == 0, $sformatf("warps %0d, %0d and %0d back to %0d segments refused",
+                                                   grower, grower + 2 * num_banks, grower + 3 * num_banks,
+                                                   num_banks));
+    end
     csr_check_allocation(0, 63);
     csr_check_counters();
   endtask
