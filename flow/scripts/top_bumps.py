@@ -77,7 +77,11 @@ def main():
             bumps.append((net, x, y))
             steps = int((PAD_SIZE - FEED_STEP) // FEED_STEP)
             offsets = [FEED_STEP * (step - steps / 2.0) for step in range(steps + 1)]
-            sources[net] += [(strap, y + offset) for strap in points for offset in offsets]
+            # A point off the end of its strap (the VSS straps end 5 um
+            # inside the VDD ones) is left out.
+            sources[net] += [(strap, y + offset) for strap_net, strap, low, high in lines
+                             if strap_net == net and strap in points
+                             for offset in offsets if low <= y + offset <= high]
 
     out = ["# " + "-" * 78,
            "# nilgai_rf_bumps.toml    Supply feed points of the top, generated",
