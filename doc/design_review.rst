@@ -437,10 +437,14 @@ or run that covers the case.
        against the top's 1.4%. The project's own drop run took 268 mW and
        read 1.15% and 1.48%.
      - high
-     - Open. The top's mesh and its vias to the slices' M6 straps need more
-       metal or more bumps, and the own run must take sign-off's power.
-     - Sign-off check ir, run nilgai_rf-route-4. The miss stands in
-       ``signoff/pending``.
+     - Open. The bump array now fills the die and is centred, each pad feeds
+       its three M9 straps along 16 um, M9 stands at the wide-metal spacing,
+       and the own run takes sign-off's power and M8 and M9 resistance. Sign-off
+       then read 2.29% on VDD (route-7), where the own run reads 0.84% on the
+       same layout; the two analyses differ in how the slices' current
+       reaches the grid, which is not yet understood.
+     - Sign-off check ir, runs nilgai_rf-route-4 and nilgai_rf-route-7. The
+       miss stands in ``signoff/pending``.
 
 2. Points without a failing case
 --------------------------------

@@ -156,6 +156,8 @@ had ended when this record was written (seconds from the start):
    PASS  parasitics, corners                                (7609 s)
    OPEN  electrical   10 of 13 items passed                 (7607 s)
    OPEN  slack        38 of 42 items passed                 (7609 s)
+   FAIL  ir           0 of 2 items passed                   (8440 s)
+   PASS  drc          3 of 3 items passed, 680 windows      (9099 s)
 
 .. code-block:: text
 
@@ -166,15 +168,25 @@ had ended when this record was written (seconds from the start):
    fail slew/func/SS:  46 pins over; worst load_slew10219/A 0.4031 ns (at most 0.32)
    fail port_buffers:  6329 ports meet logic with no buffer or pad between
 
-Every failure lies under its row in ``signoff/pending``, and every row has
-a failure under it. The reset crossing passes. Shift-mode setup and hold
+   fail drop/VDD: 2.2854 % (at most 1.4), 16 mV at u_slice0 (129.087, 276.007)
+   error drop/VSS: power.sources: ['M9', 67.5, 7.08] lies on no wire of VSS
+
+The slack and electrical failures lie under their rows in
+``signoff/pending``. The drop is new: 2.29% on VDD, where the project's
+own drop script reads 0.84% on the same layout. Sign-off's largest M6-M7
+via current is 10.5 mA and the own run's 0.3 mA, so the two analyses
+bring the slices' current to the grid differently; why is not yet known.
+VSS was not judged, because the bottom row's lowest feed points lay off
+the VSS straps, which end 5 um inside the VDD ones; the bump file keeps
+every point on its strap since commit 68c763c, and the drop has a pending
+row. The reset crossing passes. Shift-mode setup and hold
 pass at every corner. The top's mutants catch 26 of 30 (all) and 18 of 20
 (control), hung runs counted as caught: the first at its bar of 26, the
 second above its bar of 14. The survivors are
 discussed in section 6.
 
-DRC (680 windows at ``-j 8``), the drop (ir), routing and the four timing
-audits (clocks, sdc, constrained, exceptions) had not ended. The audits
+Routing and the four timing audits (clocks, sdc, constrained, exceptions)
+had not ended. The audits
 walk each of the 6,345 ports, one mode after the other, and a mode took
 over two hours in a scratch run; the whole run cannot end within the
 session in which the layout is built.
