@@ -227,3 +227,16 @@ built with the new bench: run resets fails under mutant 16 and passes with
 none. Mutants 5, 8 and 100 need a bench case that exhausts one bank, and a
 cycle count of the drain wait; mutants 15 and 99 cannot be told apart from
 the design through the interface's modes and protocol.
+7. Repairs without SLVT buffers (scratch, not kept)
+===================================================
+
+The own targets check finds 25.49% of the top's cells SLVT (limit 25%):
+synthesis gave 3,370, and the layout's repairs, mostly rebuffering, took
+them to 8,046. A scratch layout of route-7 with the SLVT buffers and
+inverters barred from the layout's repairs had 2,556 SLVT cells of 30,686
+(8.3%). ``signoff run --only slack,electrical`` on it read -69.5 ps setup
+at SS (612 endpoints, the write data into slice 3), -26.2 ps hold at FF,
+a shift hold miss of -17.2 ps at FF on the grant trunk into slice 4, and
+24 slew pins over. The layout of record keeps its repairs as they are;
+the SLVT share needs a bar on SLVT outside the R0 logic that keeps
+timing.
