@@ -186,7 +186,20 @@ second above its bar of 14. The survivors are
 discussed in section 6.
 
 Routing and the four timing audits (clocks, sdc, constrained, exceptions)
-had not ended. The audits
+had not ended. A scratch copy of the configuration with the shift mode
+alone ran those four audits on route-7 (``--only``, own folder; 2.8
+hours): clocks (5 of 5) and exceptions (3 of 3) pass in shift. Its sdc
+and constrained failures are partly those of a configuration with one
+mode (no mode defines ``clk``; ``scan_en`` and ``test_mode`` held in every
+mode), but one may stand in the whole run too:
+
+.. code-block:: text
+
+   fail input_delay/shift: 2 inputs have no set_input_delay: clk, csr_clk
+
+The shift constraints define no clock on ``clk`` and ``csr_clk``, which the
+clock muxes block in test mode; a clock on each in the shift constraints,
+or an input delay, is the likely fix, to be judged by the next whole run. The audits
 walk each of the 6,345 ports, one mode after the other, and a mode took
 over two hours in a scratch run; the whole run cannot end within the
 session in which the layout is built.
