@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 set platform   $::env(PLATFORM_DIR)
+source [file join [file dirname [info script]] cut_resistance.tcl]
 set lib_dir    $platform/lib/NLDM
 
 # ------------------------------------------------------------------------------

@@ -51,7 +51,7 @@ write_verilog -remove_cells [concat $physical_only_cells $fill_cells] $out/final
 
 # The kit has one set of extraction rules, so every corner gets the same file.
 set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics
+extract_with_cuts
 write_spef $out/6_final.spef
 foreach corner $view_corners {
   file copy -force $out/6_final.spef $out/6_final_$corner.spef

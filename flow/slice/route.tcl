@@ -45,7 +45,7 @@ while {[gets $stream line] >= 0} {
 close $stream
 
 set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_with_cuts -for_timing
 write_summary $reports/route_summary.txt $repair_corners
 set summary [open $reports/route_summary.txt a]
 puts $summary [format "%-18s %s" router_markers $markers]

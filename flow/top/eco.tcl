@@ -51,7 +51,7 @@ set test_levels      {func 0 shift 1}
 # Extracted parasitics, read for every scene
 proc read_parasitics {name} {
   global platform results scenes
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_with_cuts -ext_model_file $platform/rcx_patterns.rules
   write_spef $results/$name.spef
   foreach scene $scenes {
     read_spef -corner $scene $results/$name.spef

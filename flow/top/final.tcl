@@ -42,7 +42,7 @@ write_db      $results/6_final.odb
 write_def     $results/final.def
 write_verilog $results/nilgai_rf.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_with_cuts -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/nilgai_rf.spef
 read_spef $results/nilgai_rf.spef
 report_stage final

@@ -19,6 +19,11 @@ read_sdc $::env(IR_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
+# The wire values leave the vias a thousand times too small in the database,
+# which the analysis reads in ohms: give them the platform's values.
+source [file join [file dirname [info script]] .. .. flow common cut_resistance.tcl]
+set_cut_resistances
+
 # The platform gives M8 and M9 no resistance, which stops the analysis, so
 # they take the values of the kit's extraction rules.
 foreach {layer resistance} $::env(IR_LAYER_RES) {
