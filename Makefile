@@ -42,11 +42,17 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# Sign-off compares the committed views with the hand-off copies, so each
+# level's hand-off folder is built ahead of its run.
 signoff-slice:
-	$(MAKE) -f $(SLICE_MK) slice-gds slice-views slice-signoff
+	$(MAKE) -f $(SLICE_MK) slice-gds slice-views
+	python3 scripts/handoff.py --out $(HANDOFF) --level rf_slice
+	$(MAKE) -f $(SLICE_MK) slice-signoff
 
 signoff-top:
-	$(MAKE) -f $(TOP_MK) top-gds top-views top-signoff
+	$(MAKE) -f $(TOP_MK) top-gds top-views
+	python3 scripts/handoff.py --out $(HANDOFF) --level nilgai_rf
+	$(MAKE) -f $(TOP_MK) top-signoff
 
 own-checks:
 	status=0; \
@@ -62,11 +68,21 @@ own-checks:
 # Hand-off views of both levels
 # ------------------------------------------------------------------------------
 
-.PHONY: handoff
+# The committed abstracts under views/ are copies of the hand-off ones;
+# views-update renews them after a layout change.
+COMMITTED_VIEWS := views/rf_slice/rf_slice.lef views/nilgai_rf/nilgai_rf.lef
+
+.PHONY: handoff views-update
 handoff:
 	$(MAKE) -f $(SLICE_MK) slice-gds slice-views
 	$(MAKE) -f $(TOP_MK) top-gds top-views
-	python3 scripts/handoff.py --out $(HANDOFF)
+	python3 scripts/handoff.py --out $(HANDOFF) $(if $(RUN),--run $(RUN))
+
+views-update: handoff
+	for view in $(COMMITTED_VIEWS); do \
+	  mkdir -p $$(dirname $$view); \
+	  cp $(HANDOFF)/$${view#views/} $$view; \
+	done
 
 # ------------------------------------------------------------------------------
 # Protocol models, outside CI

@@ -104,3 +104,14 @@ reason = "scan flops are swapped in and stitched by location after the first pla
 
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Committed views
+# ------------------------------------------------------------------------------
+
+# The abstract that integration reads is committed under views/ and must
+# equal the one that make handoff builds from this layout. The Liberty views
+# (2.7 MB each) and the SDC views are built, not committed.
+[[rebuilt]]
+committed = "views/rf_slice/rf_slice.lef"
+built     = "build/handoff/rf_slice/rf_slice.lef"
