@@ -70,7 +70,7 @@ own-checks:
 
 # The committed abstracts under views/ are copies of the hand-off ones;
 # views-update renews them after a layout change.
-COMMITTED_VIEWS := views/rf_slice/rf_slice.lef views/nilgai_rf/nilgai_rf.lef
+COMMITTED_VIEWS := views/rf_slice/rf_slice.lef
 
 .PHONY: handoff views-update
 handoff:
