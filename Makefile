@@ -85,6 +85,55 @@ views-update: handoff
 	done
 
 # ------------------------------------------------------------------------------
+# Read-back of the hand-off views, as an integrator reads them
+# ------------------------------------------------------------------------------
+
+# Each level's abstract against its GDS in KLayout, and its slow Liberty view
+# with its final netlist and slow SPEF in OpenSTA. The faults target plants a
+# moved pin in a copy of the slice's abstract and a renamed pin in a copy of
+# its Liberty, and fails unless both read-backs fail.
+READBACK    := build/readback
+KIT_NLDM    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_SS_LIBS := $(foreach vt,RVT LVT SLVT,$(KIT_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                 $(KIT_NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                 $(KIT_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                 $(KIT_NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                 $(KIT_NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+               $(KIT_NLDM)/fakeram_256x128.lib $(KIT_NLDM)/fakeram7_64x28.lib
+# $(call lef_readback,level,lef,report)
+lef_readback = $(PYTHON_EXE) scripts/handoff_readback.py --cell $(1) --lef $(2) \
+                 --gds $(HANDOFF)/$(1)/$(1).gds --report $(3)
+# $(call lib_readback,level,lib,kit and level libs,report)
+lib_readback = READBACK_LEVEL=$(1) READBACK_LIB=$(2) READBACK_NETLIST=$(HANDOFF)/$(1)/$(1).v \
+                 READBACK_SPEF=$(firstword $(wildcard $(HANDOFF)/$(1)/$(1)_slow.spef $(HANDOFF)/$(1)/$(1).spef)) \
+                 READBACK_KIT_LIBS="$(3)" READBACK_REPORT=$(4) \
+                 sta -no_init -no_splash -exit scripts/handoff_liberty.tcl > $(4).log 2>&1
+
+.PHONY: handoff-readback handoff-readback-faults
+handoff-readback:
+	@mkdir -p $(READBACK)
+	status=0; \
+	$(call lef_readback,rf_slice,$(HANDOFF)/rf_slice/rf_slice.lef,$(READBACK)/rf_slice_lef.txt) || status=1; \
+	$(call lef_readback,nilgai_rf,$(HANDOFF)/nilgai_rf/nilgai_rf.lef,$(READBACK)/nilgai_rf_lef.txt) || status=1; \
+	$(call lib_readback,rf_slice,$(HANDOFF)/rf_slice/rf_slice_slow.lib,$(KIT_SS_LIBS),$(READBACK)/rf_slice_lib.txt) || status=1; \
+	$(call lib_readback,nilgai_rf,$(HANDOFF)/nilgai_rf/nilgai_rf_slow.lib,$(KIT_SS_LIBS) $(HANDOFF)/rf_slice/rf_slice_slow.lib,$(READBACK)/nilgai_rf_lib.txt) || status=1; \
+	tail -n 1 $(READBACK)/*_lib.txt; head -n 1 $(READBACK)/*_lef.txt; exit $$status
+
+handoff-readback-faults:
+	@mkdir -p $(READBACK)/faults
+	@awk 'BEGIN{done=0} /^ *RECT / && !done {$$2=$$2+20; $$4=$$4+20; done=1} {print}' \
+	  $(HANDOFF)/rf_slice/rf_slice.lef > $(READBACK)/faults/pin_moved.lef
+	@! cmp -s $(READBACK)/faults/pin_moved.lef $(HANDOFF)/rf_slice/rf_slice.lef
+	@if $(call lef_readback,rf_slice,$(READBACK)/faults/pin_moved.lef,$(READBACK)/faults/pin_moved.txt) > /dev/null; then \
+	  echo "handoff-readback-faults: a moved pin passed"; exit 1; fi
+	@sed '0,/pin("bist_done")/s//pin("bist_gone")/' $(HANDOFF)/rf_slice/rf_slice_slow.lib > $(READBACK)/faults/pin_renamed.lib
+	@! cmp -s $(READBACK)/faults/pin_renamed.lib $(HANDOFF)/rf_slice/rf_slice_slow.lib
+	@if $(call lib_readback,rf_slice,$(READBACK)/faults/pin_renamed.lib,$(KIT_SS_LIBS),$(READBACK)/faults/pin_renamed.txt); then \
+	  echo "handoff-readback-faults: a renamed pin passed"; exit 1; fi
+	@grep -h "FAIL" $(READBACK)/faults/pin_moved.txt $(READBACK)/faults/pin_renamed.txt
+	@echo "handoff-readback-faults: a moved pin and a renamed pin both fail"
+
+# ------------------------------------------------------------------------------
 # Protocol models, outside CI
 # ------------------------------------------------------------------------------
 
