@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/top/setup.tcl
 source $::env(FLOW_DIR)/top/fence.tcl
 source $::env(FLOW_DIR)/top/report.tcl
+source $::env(FLOW_DIR)/top/ports.tcl
 
 read_db $results/5_route.odb
 set ::clock_tree_built 1
@@ -196,6 +197,73 @@ proc failing_ends {delay} {
   return $ends
 }
 
+# Worst slack in ps of the paths through one pin over the scenes of a kind
+proc pin_slack {pin delay} {
+  global scenes
+  set worst 1e9
+  foreach scene $scenes {
+    foreach path [find_timing_paths -path_delay $delay -corner $scene -through $pin] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+# The band cells are chosen for a whole pair at global route, by its worst
+# pins, and a few pins of a pair end under the hold margin while their setup
+# has over 100 ps. Each such pin's own cell tries the slower candidates in
+# turn and keeps the first that brings its hold to the margin with setup
+# above setup_margin; the slots fit the widest candidate, so the wires only
+# need to reach the new pins.
+proc pad_band_cells {margin setup_margin} {
+  global band_candidates scenes
+  set cells [dict create]
+  foreach scene $scenes {
+    foreach path [find_timing_paths -path_delay min -corner $scene -slack_max $margin \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      set end [get_property $path endpoint]
+      set net [[sta::sta_to_db_pin $end] getNet]
+      if {$net eq "NULL"} { continue }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match port_band* [$inst getName]]} {
+          dict set cells [$inst getName] 1
+        }
+      }
+    }
+  }
+  set changed 0
+  foreach name [dict keys $cells] {
+    set cell [get_cells $name]
+    set pin [get_pins $name/Y]
+    set original [get_property $cell ref_name]
+    set start [lsearch -exact $band_candidates $original]
+    if {$start < 0} { continue }
+    unset_dont_touch $cell
+    set kept $original
+    foreach candidate [lrange $band_candidates [expr {$start + 1}] end] {
+      replace_cell $cell $candidate
+      set hold [pin_slack $pin min]
+      set setup [pin_slack $pin max]
+      if {$setup < $setup_margin} { break }
+      if {$hold >= $margin} {
+        set kept $candidate
+        break
+      }
+    }
+    replace_cell $cell $kept
+    set_dont_touch $cell
+    if {$kept ne $original} {
+      incr changed
+      puts [format "eco: band cell %s %s -> %s, hold %.1f ps, setup %.1f ps" $name $original $kept \
+              [pin_slack $pin min] [pin_slack $pin max]]
+    } else {
+      puts [format "eco: band cell %s keeps %s, hold %.1f ps" $name $original [pin_slack $pin min]]
+    }
+  }
+  puts "eco: $changed of [dict size $cells] band cells under the hold margin changed"
+}
+
 # ------------------------------------------------------------------------------
 # Starting point
 # ------------------------------------------------------------------------------
@@ -276,8 +344,16 @@ foreach round {1 2} {
   # registers and slices 0 and 4 take shift_ph0 through different muxes, and
   # route-11 missed hold there by 18.9 ps at FF, so the ends that miss in any
   # scene are repaired in the first round.
+  #
+  # The margin is sign-off's view of these ends, not this session's: the
+  # router's extraction reads the clock trunks' wires a few ps faster than
+  # sign-off's extraction of the same layout, which read hold on the write
+  # data into slices 2 and 6 4.3 ps worse (+3.5 against -0.8 ps at FF on
+  # the same path, run nilgai_rf-route-15). Ends under 8 ps here are padded;
+  # their setup slack is over 100 ps.
   if {$round == 1} {
-    repair_timing -hold -hold_missed_only -hold_margin 3 -setup_margin 10
+    pad_band_cells 8 10
+    repair_timing -hold -hold_missed_only -hold_margin 8 -setup_margin 10
   }
 
   update_fence $block [$block findGroup top_logic]
