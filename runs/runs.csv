@@ -52,3 +52,5 @@ nilgai_rf-route-12,nilgai_rf,eco,4.6,0.0,26.7,0,0,4655.8,748699b,M7 straps over 
 nilgai_rf-route-13,nilgai_rf,eco,4.6,0.0,26.7,0,0,4655.8,f40e127,ECO with a second sizing round; SLVT 19.75%; 35603 cells; sign-off route-13: electrical passes; setup -4.1 ps SS (22 ends); hold -3.1 ps FF (14); shift hold -2.0 ps FF (4); whole run nilgai_rf-signoff-2 at bc04867
 nilgai_rf-signoff-2,nilgai_rf,signoff,-4.1,,-3.1,,0,4655.8,bc04867,whole sign-off of route-13 at -j 10 stopped after 2714 s: lock to ir passed (drop 1.30% VDD and 1.26% VSS; DRC on 680 windows; LVS; electrical); slack open under its rows; routing and the timing audits not ended
 nilgai_rf-route-14,nilgai_rf,eco,11.8,0.0,26.8,0,0,4617.2,d546d34,finer band cells and the fastest that leaves 10 ps; sign-off route-14: electrical passes; setup +13.8 ps; hold -0.8 ps FF (4 ends); shift hold -0.002 ps FF (1 end); hold cells 4.50%
+nilgai_rf-route-15,nilgai_rf,eco,11.9,0.0,27.1,0,0,4618.1,714502e,rebuilt from 4cfc161 (35923 cells as route-14); ECO hold margin 8 ps and a slower band cell for 17 write-data pins; 35932 cells; sign-off slack and electrical pass: setup +14.4 ps SS; hold +3.0 ps FF; shift hold +5.5 ps FF
+rf_slice-signoff-5,rf_slice,signoff,46.3,0.0,8.2,0,0,32224.4,c312ba2,whole sign-off of the slice rebuilt on a new machine (GDS equal to rf_slice-signoff-4's) with its committed abstract under rebuilt: SIGNOFF PASS with 29 checks in 47 min at -j 6 beside layout runs; figures equal to rf_slice-signoff-4
