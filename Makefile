@@ -102,7 +102,7 @@ KIT_SS_LIBS := $(foreach vt,RVT LVT SLVT,$(KIT_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nl
                $(KIT_NLDM)/fakeram_256x128.lib $(KIT_NLDM)/fakeram7_64x28.lib
 # $(call lef_readback,level,lef,report)
 lef_readback = $(PYTHON_EXE) scripts/handoff_readback.py --cell $(1) --lef $(2) \
-                 --gds $(HANDOFF)/$(1)/$(1).gds --report $(3)
+                 --gds $(HANDOFF)/$(1)/$(1).gds --netlist $(HANDOFF)/$(1)/$(1).v --report $(3)
 # $(call lib_readback,level,lib,kit and level libs,report)
 lib_readback = READBACK_LEVEL=$(1) READBACK_LIB=$(2) READBACK_NETLIST=$(HANDOFF)/$(1)/$(1).v \
                  READBACK_SPEF=$(firstword $(wildcard $(HANDOFF)/$(1)/$(1)_slow.spef $(HANDOFF)/$(1)/$(1).spef)) \

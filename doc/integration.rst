@@ -17,7 +17,7 @@ and holds 320 KB. The chip sees only the top level. Its ports and their
 behaviour are specified in the Nilgai-RF Interface, and its sizes, budgets
 and floorplan in the Nilgai-RF Specification.
 
-The outline below is that of the routed top (run nilgai_rf-route-14), built
+The outline below is that of the routed top (run nilgai_rf-route-15), built
 around the routed slice of 251.262 x 128.25 um. The power figures rest on
 the planned macro power and are estimates. The hand-off LEF and the
 sign-off reports of a build carry the final figures.
@@ -150,9 +150,15 @@ devices connect must be settled with chip integration.
 
 ``make handoff`` builds the stream and views of both levels and gathers them
 into ``build/handoff/``, one folder per level. It fails if any view is
-missing. ``build/handoff/MANIFEST.txt`` lists every view with the first 16
-hex digits of its SHA-256 and the build file it was copied from. No view is
-committed. The views are listed below.
+missing. Each level's ``MANIFEST.txt`` lists every view with its size in
+bytes, its SHA-256, the build file it was copied from, the layout run
+(``RUN=...`` on the make line) and the commit. The text views begin with the
+project's own header line in place of the writing program's, so that a view
+rebuilt from the same layout is byte for byte the same. The slice's
+abstract is committed under ``views/`` and sign-off compares it with the
+hand-off copy; the other views are too large to commit (top abstract
+1.1 MB, Liberty 2.7 MB a corner for the slice and 14 MB for the top). The
+views are listed below.
 
 =======  ===========================================  ===========================================
 View     Slice (``rf_slice/``)                        Top (``nilgai_rf/``)
@@ -174,13 +180,24 @@ is the Verilog of the routed design.
 
 The corners are slow (SS, 0.63 V, 100 C), fast (FF, 0.77 V) and typical
 (TT, 0.70 V). Each Liberty view is written in a session with one corner
-loaded.
+loaded, from constraints without the ports' driving cell. The kit has one
+set of extraction rules, so the slice's three SPEF files are one extraction
+under three names.
+
+``make handoff-readback`` reads the views back as an integrator would: each
+abstract against its GDS in KLayout (outline, and every pin rectangle on
+metal of its layer with its label), and each slow Liberty view in OpenSTA
+beside the level's final netlist and slow SPEF (same pins and directions,
+every loaded driver annotated). On route-15 both levels pass (record
+``runs/handoff-1.rst``). The top's 31 pins ``csr_wdata[31:1]`` reach no
+logic, since the register port reads only bit 0 of the write data; they
+have their pin shape and no wire.
 
 8. Results
 ----------
 
-The slice's figures come from its whole sign-off run rf_slice-signoff-4 and
-the top's from sign-off's timing of route-14 (run nilgai_rf-route-14),
+The slice's figures come from its whole sign-off run rf_slice-signoff-5 and
+the top's from sign-off's timing of route-15 (run nilgai_rf-route-15),
 both with extracted parasitics and 5% derates. The slice's worst slack in
 each mode and corner is listed below in ps.
 
@@ -188,16 +205,17 @@ each mode and corner is listed below in ps.
 Mode    Corner  Slice       Slice      Top         Top
                 setup       hold       setup       hold
 ======  ======  ==========  =========  ==========  =========
-func    SS      +46.3       +37.4      +13.8       +26.5
-func    TT      +121.8      +19.5      +139.5      +11.9
-func    FF      +158.8      +8.2       +201.3      -0.8
-shift   SS      +175.6      +37.4      +203.1      +27.4
-shift   TT      +282.0      +19.5      +421.7      +17.0
-shift   FF      +340.7      +8.2       +543.4      -0.002
+func    SS      +46.3       +37.4      +14.4       +27.3
+func    TT      +121.8      +19.5      +139.9      +17.0
+func    FF      +158.8      +8.2       +201.3      +3.0
+shift   SS      +175.6      +37.4      +219.0      +27.4
+shift   TT      +282.0      +19.5      +430.8      +17.0
+shift   FF      +340.7      +8.2       +549.7      +5.5
 ======  ======  ==========  =========  ==========  =========
 
-The top's func hold miss lies on the write data into slice 2 and its shift
-hold miss on one grant slot bit into slice 0.
+The top's closest hold ends at FF are a slice scan input into slice 2 (func)
+and one grant slot bit into slice 0 (shift); its setup at SS ends on the
+request registers.
 
 The static drop of each level is listed below as a share of the supply.
 Sign-off reads each level at its workload's power. The project's own drop

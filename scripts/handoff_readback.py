@@ -5,8 +5,10 @@
 #
 # As an integrator would: the LEF abstract's outline must equal the GDS top
 # cell's, and every pin rectangle of the LEF must lie on metal of its layer
-# in the GDS, with the pin's label inside it. Runs in KLayout's Python
-# module. Exits 1 on any mismatch, on a LEF that it can't parse, or on a
+# in the GDS, with the pin's label inside it. A bit of a bus port that the
+# final netlist never names (an input that reaches nothing) has no wire, and
+# its pin shape alone stands; the report lists such pins. Runs in KLayout's
+# Python module. Exits 1 on any mismatch, on a LEF that it can't parse, or on a
 # missing file.
 
 import argparse
@@ -67,7 +69,9 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--cell", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--netlist", help="final netlist, to tell unused bus bits")
     args = parser.parse_args()
+    netlist = open(args.netlist).read() if args.netlist else None
 
     lef = parse_lef(args.lef, args.cell)
     layout = db.Layout()
@@ -92,14 +96,17 @@ def main():
         failures.append("outline")
 
     metal_index = {}
+    pin_index = {}
     label_index = {}
     for name, number in METAL.items():
         metal_index[name] = layout.find_layer(number, 0)
+        pin_index[name] = layout.find_layer(number, 251)
         label_index[name] = [index for index in (layout.find_layer(number, datatype)
                                                  for datatype in LABEL_DATATYPES) if index is not None]
 
     checked = 0
     no_metal = []
+    unused = []
     no_label = []
     for pin, shapes in sorted(lef["pins"].items()):
         for layer, (x1, y1, x2, y2) in shapes:
@@ -110,6 +117,13 @@ def main():
             if index is not None:
                 region = db.Region(top.begin_shapes_rec_touching(index, rect))
                 covered = (db.Region(rect) - region).is_empty()
+            if not covered and netlist is not None and "[" in pin and pin not in netlist:
+                shape_index = pin_index.get(layer)
+                if shape_index is not None:
+                    region = db.Region(top.begin_shapes_rec_touching(shape_index, rect))
+                    if (db.Region(rect) - region).is_empty():
+                        unused.append(f"{pin} {layer}")
+                        covered = True
             if not covered:
                 no_metal.append(f"{pin} {layer} ({x1} {y1} {x2} {y2})")
             found = False
@@ -125,6 +139,8 @@ def main():
     lines.append(f"pins: {len(lef['pins'])} signal pins, {checked} rectangles read")
     lines.append(f"pin rectangles not covered by metal of their layer: {len(no_metal)}")
     lines.extend(f"  {item}" for item in no_metal[:20])
+    lines.append(f"pins of bus bits that the netlist never names, with their pin shape only: {len(unused)}")
+    lines.extend(f"  {item}" for item in unused)
     lines.append(f"pin rectangles without their label: {len(no_label)}")
     lines.extend(f"  {item}" for item in no_label[:20])
     if no_metal:

@@ -199,11 +199,12 @@ ir-faults:
 	$(PYTHON) $(CHECKS_DIR)/fault_cases.py run --kind ir --cases $(CHECKS_CASES) \
 	  --check $(CHECKS_DIR)/ir_summary.py --out $(CHECKS_OUT)/faults
 
-# The top is fed at the bump points that the top flow writes for its DEF.
+# The top is fed at the bump points of sign-off's committed copy, which must
+# equal the feed points of the top's floorplan (compared by content).
 # IR_TOP_FEED=pattern places the bumps here instead, on the 50 um pitch of
-# the specification over the top's M9 straps, for a DEF that the flow's
-# bump file does not fit.
-IR_BUMPS    ?= $(TOP_BUILD)/bumps.toml
+# the specification over the top's M9 straps, for a DEF that the bump file
+# does not fit.
+IR_BUMPS    ?= $(CHECKS_ROOT)/signoff/nilgai_rf_bumps.toml
 IR_TOP_FEED ?= bumps
 
 $(IR_OUT)/sources.done: $(SLICE_DEF) $(TOP_DEF) $(CHECKS_DIR)/ir_sources.py FORCE_IR
@@ -217,8 +218,9 @@ $(IR_OUT)/sources.done: $(SLICE_DEF) $(TOP_DEF) $(CHECKS_DIR)/ir_sources.py FORC
 	$(PYTHON) $(CHECKS_DIR)/ir_sources.py --net VDD --volts 0 --abstract $(SLICE_ABSTRACT) --layer M6 \
 	  --supply-copy $(IR_OUT)/rf_slice.lef --out /dev/null
 ifeq ($(IR_TOP_FEED),bumps)
-	@test $(IR_BUMPS) -nt $(TOP_DEF) -o $(IR_BUMPS) -nt $(TOP_BUILD)/1_floorplan.def || \
-	  { echo "$(IR_BUMPS) is older than the top's floorplan and $(TOP_DEF)"; exit 1; }
+	$(PYTHON) $(CHECKS_ROOT)/flow/scripts/top_bumps.py $(TOP_BUILD)/1_floorplan.def $(IR_OUT)/floorplan_bumps.toml
+	@cmp -s $(IR_OUT)/floorplan_bumps.toml $(IR_BUMPS) || \
+	  { echo "$(IR_BUMPS) differs from the feed points of $(TOP_BUILD)/1_floorplan.def"; exit 1; }
 	$(foreach net,VDD VSS,$(PYTHON) $(CHECKS_DIR)/ir_sources.py --net $(net) --volts $(IR_VOLTS) \
 	  --bumps $(IR_BUMPS) --out $(IR_OUT)/nilgai_rf_$(net).vsrc && ) true
 else
