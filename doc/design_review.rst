@@ -19,7 +19,7 @@ ten. Rows DR-14 to DR-37 are faults found during design, by placement and
 routing runs, by sign-off and the project's own checks, by the protocol
 models, by the testbench or by reasoning over the RTL. Every fix is part of
 the Nilgai-RF Specification, the Nilgai-RF Interface, the RTL or the flow.
-Rows DR-24, DR-31 and DR-37 are still open. The last column names the test, model
+All rows are closed; the last column names the test, model
 or run that covers the case.
 
 .. list-table::
@@ -313,15 +313,15 @@ or run that covers the case.
        hold without costing setup at SS (run nilgai_rf-cts-1). Run
        nilgai_rf-route-1 misses hold by 77.0 ps at SS and 36.4 ps at FF.
      - high
-     - Open. The clock plan of DR-36 shortened the insertion, and a cell in
-       the band under each pin, chosen per slice pair, fills what the clocks
-       leave (DR-32). The window between SS setup and FF hold is now open
-       for every pair but only 10 to 20 ps wide, and sign-off still reads
-       -4.1 ps setup at SS into slices 3 and 7 and -3.1 ps hold at FF into
-       slices 0 and 4 (run nilgai_rf-route-13), where route-4 read -19.8
-       and -21.6 ps.
-     - Runs nilgai_rf-route-13 and nilgai_rf-signoff-2. The misses stand in
-       ``signoff/pending``.
+     - The clock plan of DR-36 shortened the insertion, and a cell in the
+       band under each pin, chosen per slice pair, fills what the clocks
+       leave (DR-32). The window between SS setup and FF hold is open for
+       every pair; the pins of one pair spread widely inside it (124 ps of
+       setup and -0.8 ps of hold on one pin of slice 2 in route-14), so the
+       ECO gives each pin that ends under its hold margin a slower band cell
+       of its own (17 pins in route-15). Sign-off reads +14.4 ps setup at SS
+       and +3.0 ps hold at FF (route-4: -19.8 and -21.6 ps).
+     - Runs nilgai_rf-route-13, nilgai_rf-route-15 and nilgai_rf-signoff-3.
    * - DR-25
      - The mark went to the first conflict loser of the cycle in that
        cycle's priority order. At six ports, ports 0, 2 and 4 pass the mark
@@ -395,9 +395,16 @@ or run that covers the case.
        that sign-off does not see.
      - medium
      - The flat timing check reads its constraints after the parasitics.
-       The layout stages still read them first, and no repair of the routed
-       top was kept.
-     - Run nilgai_rf-route-4.
+       On route-14 the same path timed in the router's timer with sign-off's
+       SPEF gave sign-off's figure to the hundredth (-0.80 ps) and with the
+       flow's SPEF +3.52 ps: the constraints agree and the extraction of the
+       clock trunks does not. The flow left the vias' resistance a thousand
+       times too small in the database (now set around each extraction,
+       which moved the path by under 0.1 ps); the rest is how each
+       extraction spreads the trunks' resistance. The ECO aims hold at 8 ps
+       against that offset. On route-15 the flow reads +11.9 ps setup and
+       +7.7 ps hold where sign-off reads +14.4 and +3.0 ps.
+     - Runs nilgai_rf-route-4 and nilgai_rf-route-15.
    * - DR-32
      - Sign-off wants a buffer at each port that switches. The write and
        read data, 6,144 pins, run straight between the pins and the slices,
@@ -472,10 +479,9 @@ or run that covers the case.
      - medium
      - ``test_mode`` reaches the far muxes through repeaters, the register
        port's mux stands beside the core's, and the ECO repairs hold in both
-       modes. Four grant slot bits into slices 0 and 4 still miss shift hold
-       at FF by 2.0 ps (run nilgai_rf-route-13).
-     - Runs nilgai_rf-route-8 to nilgai_rf-route-13. The shift miss stands
-       in ``signoff/pending``.
+       modes, now to an 8 ps margin. Shift hold at FF is +5.5 ps (route-15;
+       -2.0 ps on route-13, -0.002 ps on route-14).
+     - Runs nilgai_rf-route-8 to nilgai_rf-route-15.
 
 2. Points without a failing case
 --------------------------------
