@@ -154,6 +154,28 @@ flat-timing: $(FLAT_SUMMARIES)
 	@if tail -n +4 $(FLAT_OUT)/summary.txt | grep -qv ' PASS$$'; then \
 	   echo "FLAT TIMING FAIL"; exit 1; else echo "FLAT TIMING PASS"; fi
 
+# The check fails on a copy of the functional constraints whose core clock
+# period is 900 ps instead of 943 ps (slow corner only).
+FLAT_FAULT_DIR := $(CHECKS_OUT)/faults/flat_period
+.PHONY: flat-timing-faults
+flat-timing-faults: $(FLAT_OUT)/rf_slice.v $(FLAT_OUT)/nilgai_rf.v
+	@mkdir -p $(FLAT_FAULT_DIR)
+	@cp $(CHECKS_ROOT)/constraints/nilgai_rf/margins.sdc $(FLAT_FAULT_DIR)/
+	@sed 's/-period 943 /-period 900 /' $(CHECKS_ROOT)/constraints/nilgai_rf/func.sdc > $(FLAT_FAULT_DIR)/func.sdc
+	@! cmp -s $(FLAT_FAULT_DIR)/func.sdc $(CHECKS_ROOT)/constraints/nilgai_rf/func.sdc
+	@rm -f $(FLAT_FAULT_DIR)/slow_func.txt
+	-@FLAT_CORNER=slow FLAT_MODE=func FLAT_SUMMARY=$(FLAT_FAULT_DIR)/slow_func.txt FLAT_LIBS="$(call corner_libs,SS)" \
+	FLAT_SLICE_NETLIST=$(FLAT_OUT)/rf_slice.v FLAT_TOP_NETLIST=$(FLAT_OUT)/nilgai_rf.v \
+	FLAT_SDC=$(FLAT_FAULT_DIR)/func.sdc FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	FLAT_SLICE_SPEF=$(or $(SLICE_SPEF_slow),$(FLAT_OUT)/rf_slice_estimate.spef) \
+	FLAT_TOP_SPEF=$(or $(TOP_SPEF_slow),$(FLAT_OUT)/nilgai_rf_estimate.spef) \
+	  $(call run_pnr,$(CHECKS_DIR)/flat_timing.tcl,$(FLAT_FAULT_DIR)/slow_func.log) > /dev/null 2>&1
+	@test -s $(FLAT_FAULT_DIR)/slow_func.txt || { echo "flat-timing-faults: the faulted run did not finish"; exit 1; }
+	@cat $(FLAT_FAULT_DIR)/slow_func.txt
+	@if grep -q ' PASS$$' $(FLAT_FAULT_DIR)/slow_func.txt; then \
+	  echo "flat-timing-faults: a 900 ps period passed"; exit 1; fi
+	@echo "flat-timing-faults: a 900 ps period fails the check"
+
 # ------------------------------------------------------------------------------
 # Static drop in shift and func
 # ------------------------------------------------------------------------------

@@ -41,8 +41,58 @@ read_spef $::env(FLAT_TOP_SPEF)
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
 }
+# The port budgets count from the mean clock arrival at the top's own
+# registers (Nilgai-RF Interface; sign-off times the top with the slices as
+# views, so only the top's registers count there). Flat, the slices'
+# registers are plain cells, and the constraints' helper would take the
+# mean over them too, which lies about 39 ps from the top's. The check
+# therefore reads a copy of the constraints in which each reference comes
+# from flat_top_arrival below: the top's register nearest the mean arrival
+# of the top's registers of that clock, at this corner.
+proc flat_top_arrival {clock} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return [list -clock $clock]
+  }
+  set_propagated_clock [get_clocks $clock]
+  set pins {}
+  set times {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_slice* $name]} { continue }
+    set text [with_output_to_variable text {report_arrival -digits 6 $pin}; set text]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0} { continue }
+    if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+      error "flat_top_arrival: unread arrival at $name: $text"
+    }
+    lappend pins $pin
+    lappend times [expr {($early + $late) / 2.0}]
+  }
+  if {[llength $pins] == 0} {
+    error "flat_top_arrival: no register of the top on $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set best 0
+  for {set i 1} {$i < [llength $times]} {incr i} {
+    if {abs([lindex $times $i] - $mean) < abs([lindex $times $best] - $mean)} { set best $i }
+  }
+  puts [format "flat: %s reference %s at %.1f ps, mean of %d top registers %.1f ps" $clock \
+          [get_full_name [lindex $pins $best]] [lindex $times $best] [llength $pins] $mean]
+  return [list -clock $clock -reference_pin [lindex $pins $best]]
+}
+
+set sdc_text [read [set stream [open $::env(FLAT_SDC)]]]
+close $stream
+set sdc_dir [file dirname [file normalize $::env(FLAT_SDC)]]
+set sdc_copy [file join [file dirname $summary] [file rootname [file tail $::env(FLAT_SDC)]]_flat.sdc]
+set sdc_text [string map [list {[file dirname [info script]]} $sdc_dir {[at_mean_arrival } {[flat_top_arrival }] $sdc_text]
+set stream [open $sdc_copy w]
+puts -nonewline $stream $sdc_text
+close $stream
+
 suppress_message STA 354
-read_sdc $::env(FLAT_SDC)
+read_sdc $sdc_copy
 unsuppress_message STA 354
 
 # The slice's own constraints give the macros' typical-only views 10% each
