@@ -31,7 +31,7 @@ targets            pass     SLVT 20.26% of the top's cells (7,279 of 35,932),
                             4.58% (slice) of cell area; slice utilization
                             52.92%; signals to M6 and M7
 ir                 pass     at 1.25 times the power, levels added: func VDD
-                            1.671%, VSS 1.453%; shift VDD 0.247%, VSS 0.247%
+                            1.671%, VSS 1.453%; shift VDD 0.272%, VSS 0.247%
                             (limit 3%); top 0.986% and slice 0.351% (VDD,
                             func) at the workload's power
 scan-slice         pass     8 chains of 272 to 274 flops, 700 shift cycles, no
