@@ -222,20 +222,20 @@ Sign-off reads each level at its workload's power. The project's own drop
 run (``make -f scripts/checks/checks.mk ir``) reads both modes on the same
 grid and sums the levels at 1.25 times the power against the 3% limit.
 
-=====================  =========  =========  ==========================
-Figure                 VDD        VSS        Run
-=====================  =========  =========  ==========================
-Slice, sign-off, func  0.66%      0.65%      rf_slice-signoff-4
-Top, sign-off, func    1.30%      1.26%      nilgai_rf-signoff-2
-Slice, own, func       0.35%      0.32%      own checks on route-13
-Top, own, func         0.95%      0.84%      own checks on route-13
-Sum, own, func, 1.25x  1.62%      1.45%      own checks on route-13
-Slice, own, shift      0.07%      0.06%      own checks on route-13
-Top, own, shift        0.14%      0.14%      own checks on route-13
-Sum, own, shift, 1.25x 0.26%      0.25%      own checks on route-13
-=====================  =========  =========  ==========================
+======================  =========  =========  ==========================
+Figure                  VDD        VSS        Run
+======================  =========  =========  ==========================
+Slice, sign-off, func   0.66%      0.65%      rf_slice-signoff-5
+Top, sign-off, func     1.30%      1.26%      nilgai_rf-signoff-3
+Slice, own, func        0.35%      0.32%      own-checks-5 (route-15)
+Top, own, func          0.99%      0.85%      own-checks-5 (route-15)
+Sum, own, func, 1.25x   1.67%      1.45%      own-checks-5 (route-15)
+Slice, own, shift       0.07%      0.06%      own-checks-5 (route-15)
+Top, own, shift         0.15%      0.14%      own-checks-5 (route-15)
+Sum, own, shift, 1.25x  0.27%      0.25%      own-checks-5 (route-15)
+======================  =========  =========  ==========================
 
-The top's sign-off figure was read on route-13, whose grid route-14
-shares. The own figures come from route-13 too. The macros' power rests on
-the planned figures and is an estimate.
+The own run charges the slice at its own drop run's 30.3 mW and the top
+with its eight slices at 632.7 mW. The macros' power rests on the planned
+figures and is an estimate.
 

@@ -798,19 +798,16 @@ The slice's figure is that of the sign-off placement check. The top's is
 derived from its run, with the eight slices and its own cells over the die
 (section 9.2).
 
-The slice passes sign-off (run rf_slice-signoff-4). The top's last layout
-(run nilgai_rf-route-14) meets setup in both modes and passes sign-off's
-electrical checks, and its open items are listed below.
-
-- Hold at FF misses by 0.8 ps on the write data into slice 2 and by 0.002
-  ps on one grant bit in shift. Each pair's window between SS setup and FF
-  hold is 10 to 20 ps wide (section 11.1, design review DR-24 and DR-37).
-- No whole sign-off run of route-14 has ended. The whole run of route-13,
-  which shares its floorplan, grid and clock plan, passed every check it
-  reached, the drop (1.30% and 1.26%) and DRC among them, and was stopped
-  before routing and the timing audits (run nilgai_rf-signoff-2).
-- The own flat timing misses at SS in func, because it counts the port
-  budgets from the mean over the slices' registers too.
+The slice passes sign-off (run rf_slice-signoff-5). The top's layout of
+record is route-15 (run nilgai_rf-route-15): sign-off meets setup and hold
+in both modes at every corner (+14.4 ps setup at SS, +3.0 ps hold at FF)
+and its electrical checks pass. Its whole sign-off run (run
+nilgai_rf-signoff-3) passed every check that ended, the drop (1.30% and
+1.26%), DRC, LVS and routing among them; the placement check gave no
+verdict (the legality step stopped with an internal error), and the
+shift-mode timing audit had not ended. The project's own checks pass on
+both layouts, flat timing across the hierarchy included (run
+own-checks-5).
 
 The open items at freeze are listed below.
 

@@ -54,3 +54,4 @@ nilgai_rf-signoff-2,nilgai_rf,signoff,-4.1,,-3.1,,0,4655.8,bc04867,whole sign-of
 nilgai_rf-route-14,nilgai_rf,eco,11.8,0.0,26.8,0,0,4617.2,d546d34,finer band cells and the fastest that leaves 10 ps; sign-off route-14: electrical passes; setup +13.8 ps; hold -0.8 ps FF (4 ends); shift hold -0.002 ps FF (1 end); hold cells 4.50%
 nilgai_rf-route-15,nilgai_rf,eco,11.9,0.0,27.1,0,0,4618.1,714502e,rebuilt from 4cfc161 (35923 cells as route-14); ECO hold margin 8 ps and a slower band cell for 17 write-data pins; 35932 cells; sign-off slack and electrical pass: setup +14.4 ps SS; hold +3.0 ps FF; shift hold +5.5 ps FF
 rf_slice-signoff-5,rf_slice,signoff,46.3,0.0,8.2,0,0,32224.4,c312ba2,whole sign-off of the slice rebuilt on a new machine (GDS equal to rf_slice-signoff-4's) with its committed abstract under rebuilt: SIGNOFF PASS with 29 checks in 47 min at -j 6 beside layout runs; figures equal to rf_slice-signoff-4
+nilgai_rf-signoff-3,nilgai_rf,signoff,14.4,0.0,3.0,,0,4618.1,714502e,whole sign-off of route-15 at -j 10 with --record: every check that ended passed (lock to power; slack 42/42; electrical; DRC; LVS; mutants); shift-mode timing audit not ended at session close; run beside it: ir 1.30%/1.26% pass; routing pass; levels pass; placement legality gave no verdict (check_placement index error)
