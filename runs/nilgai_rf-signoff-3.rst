@@ -66,7 +66,7 @@ bench figures; the whole run measures them. The legality step runs
 OpenROAD's ``check_placement -verbose`` on the exported layout, which
 stopped with ``vector::_M_range_check: __n (which is 533) >= this->size()
 (which is 257)``. No row of the top has 257 sites (its 468 rows have 7 to
-18,989). The cause was not narrowed down in this session. The layout
+18,989). The cause has not been narrowed down yet. The layout
 stages' own ``check_placement -verbose``, which stops the stage on any
 violation, passed after each ECO round and in the final stage. The item
 stands as a ``tool:`` row in ``signoff/pending``.
