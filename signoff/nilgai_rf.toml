@@ -29,7 +29,6 @@ sdc  = ["constraints/nilgai_rf/shift.sdc"]
 
 [timing]
 depth_derates = "the slice's timing views carry the slice's own 5% early and late derates in their arcs, so the top sets a derate of 1.0 on the rf_slice cell and derates everything else by 5%"
-
 # shift_ph0 forwarded to the tester
 [[timing.clock]]
 name           = "test_ph0_out"
@@ -101,7 +100,7 @@ model = ["model/macros/fakeram7_64x28.v"]
 scheme = "reset"
 from   = ["rst_n", "csr_rst_n"]
 modes  = ["func"]
-reason = "asserted asynchronously, released through a two-stage synchronizer on its own clock"
+reason = "asserted asynchronously, released through a two-stage synchronizer on each clock that it serves: csr_rst_n on csr_clk, rst_n on clk and on csr_clk for the register port"
 
 [[crossing]]
 scheme = "other"
@@ -116,23 +115,23 @@ reason = "the divider's reset synchronizer on test_clk is kept in both modes"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["csr_req"]
-reason = "four-phase request from the register port, two stages on clk"
+from   = ["u_csr_port.creq_q*"]
+reason = "four-phase request from the register port's csr_clk side, two stages on clk"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["csr_write", "csr_addr", "csr_wdata"]
-reason = "held by the requester while csr_req is high, sampled once the synchronized request is seen"
+from   = ["u_csr_port.req_write_q*", "u_csr_port.req_addr_q*", "u_csr_port.req_start_q*"]
+reason = "loaded on csr_clk an edge before creq_q rises and held until it falls, sampled once the synchronized request is seen"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_csr_port.ack_q*"]
-reason = "core acknowledge into two stages on csr_clk"
+from   = ["u_csr_port.ack_q*", "u_csr_port.ready_q*"]
+reason = "core acknowledge and core readiness into two stages each on csr_clk"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_csr_port.rdata_q*"]
-reason = "held from before ack_q rises, taken on the rising edge of the synchronized acknowledge"
+reason = "held from before ack_q rises, taken with the acknowledge once the synchronized ack_q is seen"
 
 [[crossing]]
 scheme = "static"

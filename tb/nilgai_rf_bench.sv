@@ -607,6 +607,48 @@ module nilgai_rf_bench
   end
 
   // ------------------------------------------------------------
+  // Register port handshake
+  // ------------------------------------------------------------
+  // A request is outstanding from the rise of csr_req until its csr_ack
+  // rises. The port is closed from the fall of rst_n until every ready
+  // output is 1 again.
+  bit csr_outstanding;
+  bit csr_open;
+  int csr_ack_rises;
+  int csr_rises_at_reset;
+  int csr_reset_tick;
+
+  always @(posedge csr_req)
+    csr_outstanding = 1;
+
+  always @(negedge rst_n) begin
+    csr_open = 0;
+    csr_reset_tick = tick;
+    csr_rises_at_reset = csr_ack_rises;
+  end
+
+  always @(negedge clk)
+    if (rst_n === 1'b1 && rd_req_ready === 4'hF && wr_req_ready === 2'b11)
+      csr_open = 1;
+
+  always @(posedge csr_ack) begin : csr_ack_rise
+    if (csr_armed && test_mode === 1'b0 && csr_rst_n === 1'b1) begin
+      csr_ack_rises++;
+      if (!csr_outstanding)
+        bench_error("csr_ack rose with no request outstanding");
+      if (!csr_open)
+        bench_error($sformatf("csr_ack rose %0d cycles after rst_n fell, before the ports opened again",
+                              tick - csr_reset_tick));
+      csr_outstanding = 0;
+    end
+  end
+
+  always @(negedge csr_ack) begin : csr_ack_fall
+    if (csr_armed && test_mode === 1'b0 && csr_rst_n === 1'b1 && csr_req === 1'b1)
+      bench_error("csr_ack fell while csr_req is 1");
+  end
+
+  // ------------------------------------------------------------
   // Shift phase 0 at its pin
   // ------------------------------------------------------------
   // test_ph0_out divides test_clk by four with a 50% duty, so it holds each
@@ -1039,14 +1081,20 @@ module nilgai_rf_bench
   int csr_accesses;
   int csr_ack_tick;
 
-  task automatic csr_access(bit write, logic [15:0] address, logic [31:0] wdata, output logic [31:0] rdata,
-                            input int limit = 3000);
-    int waited;
+  task automatic csr_raise(bit write, logic [15:0] address, logic [31:0] wdata);
     @(negedge csr_clk);
     csr_write = write;
     csr_addr = address;
     csr_wdata = wdata;
     csr_req = 1;
+  endtask
+
+  // Waits for csr_ack of the raised request, keeps csr_req at 1 for hold
+  // more csr_clk cycles, then drops it and waits for csr_ack to fall.
+  task automatic csr_finish(bit write, logic [15:0] address, int hold, output logic [31:0] rdata,
+                            input int limit = 3000);
+    int waited;
+    bit moved;
     waited = 0;
     do begin
       @(negedge csr_clk);
@@ -1056,6 +1104,13 @@ module nilgai_rf_bench
     csr_ack_tick = tick;
     if (csr_ack !== 1'b1)
       bench_error($sformatf("register 0x%04h: no csr_ack", address));
+    moved = 0;
+    repeat (hold) begin
+      @(negedge csr_clk);
+      moved |= !write && csr_ack === 1'b1 && csr_rdata !== rdata;
+    end
+    if (moved)
+      bench_error($sformatf("register 0x%04h: csr_rdata moved while csr_ack is 1 and csr_req is held", address));
     csr_req = 0;
     waited = 0;
     do begin
@@ -1065,10 +1120,32 @@ module nilgai_rf_bench
         bench_error($sformatf("register 0x%04h: csr_rdata moved while csr_ack is 1", address));
     end while (csr_ack !== 1'b0 && waited < limit);
     bench_check(csr_ack === 1'b0, $sformatf("register 0x%04h: csr_ack stuck high", address));
+    csr_accesses++;
+  endtask
+
+  task automatic csr_access(bit write, logic [15:0] address, logic [31:0] wdata, output logic [31:0] rdata,
+                            input int limit = 3000);
+    csr_raise(write, address, wdata);
+    csr_finish(write, address, 0, rdata, limit);
     csr_write = 0;
     csr_addr = 16'(rand_below(65536));
     csr_wdata = 32'(rng_next());
-    csr_accesses++;
+  endtask
+
+  // csr_req rises just after a rising edge of csr_clk and the fields follow
+  // delay ns later, inside their half-period budget. The 1 ps step keeps
+  // the edge itself from seeing csr_req in either simulator. The fields
+  // stay on the pins afterwards, as the next access's previous values.
+  task automatic csr_access_late(bit write, logic [15:0] address, logic [31:0] wdata, real delay,
+                                 output logic [31:0] rdata);
+    @(posedge csr_clk);
+    #0.001;
+    csr_req = 1;
+    #(delay - 0.001);
+    csr_write = write;
+    csr_addr = address;
+    csr_wdata = wdata;
+    csr_finish(write, address, 0, rdata);
   endtask
 
   task automatic csr_read(logic [15:0] address, output logic [31:0] rdata);
@@ -2374,6 +2451,194 @@ module nilgai_rf_bench
   endtask
 
   // ================================================================
+  // Run 12: register port accesses across a core reset
+  // ================================================================
+  // Four reads beyond the allocation, so that RANGE_READS holds 4 after a
+  // core reset
+  task automatic make_range_reads();
+    for (int p = 0; p < READ_PORTS; p++)
+      void'(submit(p, 30 + p, 250));
+    wait_idle();
+    csr_expect(CSR_RANGE_READS, 32'h4, "RANGE_READS after four reads beyond the allocation");
+  endtask
+
+  // rst_n falls for four clk edges, cycles clk cycles after the request is
+  // raised, or after its csr_ack rises with after_ack. The requester keeps
+  // csr_req at 1 for hold csr_clk cycles after csr_ack. acked tells whether
+  // csr_ack rose before rst_n fell.
+  task automatic csr_across_reset(bit write, logic [15:0] address, logic [31:0] wdata, bit after_ack,
+                                  int cycles, int hold, output logic [31:0] rdata, output bit acked);
+    int rises;
+    int waited;
+    string start;
+    start = "request";
+    if (after_ack)
+      start = "acknowledge";
+    if (verbose)
+      $display("TRACE %0d register 0x%04h write %b, reset %0d cycles after the %s, hold %0d", tick, address,
+               write, cycles, start, hold);
+    rises = csr_ack_rises;
+    waited = 0;
+    csr_raise(write, address, wdata);
+    fork
+      begin
+        while (after_ack && csr_ack !== 1'b1 && waited < 3000) begin
+          @(posedge clk);
+          waited++;
+        end
+        repeat (cycles) @(posedge clk);
+        core_reset(4);
+      end
+      csr_finish(write, address, hold, rdata);
+    join
+    acked = csr_rises_at_reset > rises;
+    if (after_ack)
+      bench_check(acked, $sformatf("register 0x%04h: csr_ack had not risen when rst_n fell", address));
+    bench_check(csr_ack_rises - rises == 1,
+                $sformatf("register 0x%04h with a core reset %0d cycles after the %s: %0d acknowledges",
+                          address, cycles, start, csr_ack_rises - rises));
+  endtask
+
+  // Polls STATUS until BIST is over and the ports are open.
+  task automatic wait_bist_end(output logic [31:0] value);
+    int waited = 0;
+    csr_read(CSR_STATUS, value);
+    while (!(value[STATUS_BIST] === 1'b0 && value[STATUS_READY] === 1'b1) && waited < 400) begin
+      repeat (20) @(negedge csr_clk);
+      csr_read(CSR_STATUS, value);
+      waited++;
+    end
+  endtask
+
+  // The port after a held access and its reset: no access repeated, and
+  // each read gets its own data
+  task automatic csr_after_reset(string text);
+    logic [31:0] value;
+    wait_ready(INIT_CYCLES + 40);
+    csr_expect(CSR_ID, {16'h4E52, 16'(num_banks)}, {"ID after ", text});
+    csr_expect(CSR_STATUS, 32'h1, {"STATUS after ", text});
+    csr_expect(CSR_ID, {16'h4E52, 16'(num_banks)}, {"ID again after ", text});
+    bench_check(ready_now == 6'b111111, {"ports closed after ", text});
+  endtask
+
+  task automatic run_csr_reset();
+    logic [31:0] value;
+    bit acked;
+    int pending;
+    int starts [$];
+    int holds [$];
+    int delays [$];
+    string text;
+
+    // A read pending when rst_n falls is performed after initialization. A
+    // read whose csr_ack rose first is complete and keeps its count.
+    pending = 0;
+    for (int cycles = 9; cycles <= 40; cycles++) begin
+      make_range_reads();
+      csr_across_reset(0, CSR_RANGE_READS, 32'(rng_next()), 0, cycles, 0, value, acked);
+      wait_ready(INIT_CYCLES + 40);
+      pending += !acked;
+      if (acked)
+        bench_check(value === 32'h4,
+                    $sformatf("RANGE_READS acknowledged before a core reset %0d cycles after the request read 0x%08h",
+                              cycles, value));
+      else
+        bench_check(value === 32'h0,
+                    $sformatf("RANGE_READS requested %0d cycles before the core reset read 0x%08h", cycles, value));
+    end
+    bench_check(pending != 0, "no read was pending when the core reset began");
+    $display("NOTE %0d register reads pending when a core reset began", pending);
+
+    // So is a BIST start, and BIST then runs
+    pending = 0;
+    starts = '{9, 17, 25, 33, 40};
+    foreach (starts[i]) begin
+      csr_across_reset(1, CSR_BIST_CTRL, 32'h1, 0, starts[i], 0, value, acked);
+      pending += !acked;
+      if (acked) begin
+        csr_after_reset($sformatf("a BIST start acknowledged before a core reset %0d cycles after it",
+                                  starts[i]));
+      end else begin
+        csr_read(CSR_STATUS, value);
+        bench_check(value[STATUS_BIST] === 1'b1,
+                    $sformatf("STATUS 0x%08h: no BIST after a start requested %0d cycles before the core reset",
+                              value, starts[i]));
+      end
+      wait_bist_end(value);
+      if (!acked)
+        bench_check(value[STATUS_DONE] === 1'b1 && value[STATUS_FAILED] === 1'b0 && value[STATUS_BIST] === 1'b0,
+                    $sformatf("STATUS 0x%08h after a BIST started across a core reset", value));
+      wait_idle();
+      model.bist_done();
+    end
+    bench_check(pending != 0, "no BIST start was pending when the core reset began");
+
+    // An acknowledged read still requested across the reset is complete
+    holds = '{5, 7, 9, 12, 15, 18, 21, 25};
+    delays = '{0, 1, 2, 3, 4, 5, 6, 20};
+    foreach (holds[i])
+      foreach (delays[j]) begin
+        make_range_reads();
+        csr_across_reset(0, CSR_RANGE_READS, 32'(rng_next()), 1, delays[j], holds[i], value, acked);
+        text = $sformatf("a read held %0d cycles, reset %0d cycles after csr_ack", holds[i], delays[j]);
+        bench_check(value === 32'h4, $sformatf("RANGE_READS read 0x%08h in %s", value, text));
+        csr_after_reset(text);
+      end
+
+    // So is an acknowledged BIST start, which BIST does not run again
+    holds = '{5, 9, 15, 25};
+    delays = '{0, 2, 4, 6, 20};
+    foreach (holds[i])
+      foreach (delays[j]) begin
+        csr_across_reset(1, CSR_BIST_CTRL, 32'h1, 1, delays[j], holds[i], value, acked);
+        text = $sformatf("a BIST start held %0d cycles, reset %0d cycles after csr_ack", holds[i], delays[j]);
+        csr_after_reset(text);
+        wait_bist_end(value);
+      end
+  endtask
+
+  // ================================================================
+  // Run 13: register port fields that settle late
+  // ================================================================
+  task automatic run_csr_fields();
+    logic [31:0] value;
+    real delays [$];
+
+    delays = '{0.5, 1.0, 1.5, 2.0, 2.5, 3.0, 3.5, 4.0, 4.5, 4.9};
+
+    // csr_addr moves from STATUS to ID
+    foreach (delays[i]) begin
+      csr_access_late(0, CSR_STATUS, 32'(rng_next()), 0.5, value);
+      bench_check(value === 32'h1, $sformatf("STATUS read 0x%08h", value));
+      csr_access_late(0, CSR_ID, csr_wdata, delays[i], value);
+      bench_check(value === {16'h4E52, 16'(num_banks)},
+                  $sformatf("ID read 0x%08h with csr_addr %0.1f ns after csr_req", value, delays[i]));
+    end
+
+    // A clearing write of RANGE_READS after a read of ID
+    foreach (delays[i]) begin
+      csr_write_reg(CSR_RANGE_READS, 32'h0);
+      model.range_reads = 0;
+      make_range_reads();
+      csr_access_late(0, CSR_ID, 32'(rng_next()), 0.5, value);
+      bench_check(value === {16'h4E52, 16'(num_banks)}, $sformatf("ID read 0x%08h", value));
+      csr_access_late(1, CSR_RANGE_READS, 32'h1, delays[i], value);
+      model.range_reads = 0;
+      csr_expect(CSR_RANGE_READS, 32'h0,
+                 $sformatf("RANGE_READS after a clearing write with its fields %0.1f ns after csr_req", delays[i]));
+    end
+
+    // A read of STATUS after a write to an unmapped index
+    foreach (delays[i]) begin
+      csr_access_late(1, 16'h0006, 32'hA5A5_5A5A, 0.5, value);
+      csr_access_late(0, CSR_STATUS, 32'(rng_next()), delays[i], value);
+      bench_check(value === 32'h1,
+                  $sformatf("STATUS read 0x%08h with csr_write and csr_addr %0.1f ns after csr_req after a write",
+                            value, delays[i]));
+    end
+  endtask
+
+  // ================================================================
   // Watchdog
   // ================================================================
   initial begin
@@ -2445,6 +2710,11 @@ module nilgai_rf_bench
     csr_ack_tick = 0;
     csr_armed = 0;
     csr_reset_edges = 0;
+    csr_outstanding = 0;
+    csr_open = 0;
+    csr_ack_rises = 0;
+    csr_rises_at_reset = 0;
+    csr_reset_tick = 0;
     phase_run = 0;
     phase_edges = 0;
     phase_last = 0;
@@ -2532,6 +2802,8 @@ module nilgai_rf_bench
       "resets":     run_resets();
       "mixed":      run_mixed();
       "bist_fault": run_bist_fault();
+      "csr_reset":  run_csr_reset();
+      "csr_fields": run_csr_fields();
       default:      bench_error($sformatf("unknown run %s", test_name));
     endcase
     wait_idle();

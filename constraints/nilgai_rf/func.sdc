@@ -53,26 +53,33 @@ set register [at_mean_arrival csr_clk]
 set_output_delay {*}$register -max 5000 [get_ports {csr_ack csr_rdata*}]
 set_output_delay {*}$register -min 0    [get_ports {csr_ack csr_rdata*}]
 
-# The core samples the register port's inputs itself, csr_req through a
-# two-stage synchronizer and the held command fields once that request is
-# seen. They are asynchronous inputs, and one core period bounds their skew
-# well inside the synchronizer's two cycles.
+# The register port's inputs are timed against csr_clk with half the period
+# as their budget, as its outputs are. The registers on csr_clk that capture
+# them take csr_req at one edge and the fields at the next.
 set csr_inputs [get_ports {csr_req csr_write csr_addr* csr_wdata*}]
-set_max_delay 943 -ignore_clock_latency -from $csr_inputs
-set_false_path -hold -from $csr_inputs
+set_input_delay  {*}$register -max 5000 $csr_inputs
+set_input_delay  {*}$register -min 0    $csr_inputs
 
-# csr_ack's request (ack_q) enters a synchronizer on csr_clk, and the read data
-# it qualifies is held from before ack_q rises. One core period keeps the data
-# ahead of the synchronized acknowledge.
+# The core's acknowledge (ack_q) and readiness (ready_q) enter synchronizers on
+# csr_clk, and the read data that the acknowledge qualifies is held from before
+# ack_q rises. One core period keeps the data ahead of the synchronized
+# acknowledge.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks csr_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks csr_clk]
+
+# The request to the core (creq_q) enters a synchronizer on clk, and the fields
+# that it qualifies are loaded on csr_clk an edge before it rises and held until
+# it falls. One core period keeps them ahead of the synchronized request.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks csr_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks clk]
 
 # ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------
 
-# Each reset pin meets only the clear pins of its own synchronizer, which
-# releases two edges later. A core period bounds the pin's skew.
+# Each reset pin meets only the clear pins of its synchronizers (rst_n has one
+# on clk and one on csr_clk), which release two edges later. A core period
+# bounds the pin's skew.
 set reset_inputs [get_ports {rst_n csr_rst_n test_rst_n}]
 set_max_delay 943 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

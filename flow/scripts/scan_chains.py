@@ -48,20 +48,28 @@ def main():
     parser.add_argument("--limit", type=int, default=500)
     parser.add_argument("--row-pitch", type=float, default=2.16)
     parser.add_argument("--not-last", action="append", default=[], help="part of a flop name that may not end a chain")
+    parser.add_argument("--reserve-first", type=int, default=0,
+                        help="flops that the caller appends to the first chain after these")
     args = parser.parse_args()
 
     flops = read_flops(args.flops)
     if not flops:
         raise SystemExit("no scan flops found")
-    if len(flops) > args.chains * args.limit:
-        raise SystemExit(f"{len(flops)} flops do not fit {args.chains} chains of {args.limit}")
+    total = len(flops) + args.reserve_first
+    if total > args.chains * args.limit:
+        raise SystemExit(f"{total} flops do not fit {args.chains} chains of {args.limit}")
 
-    # Vertical bands of equal count, west to east
+    # Vertical bands, west to east, of equal count once the flops reserved
+    # for the first chain are counted in it
     flops.sort(key=lambda flop: (flop[1], flop[2], flop[0]))
-    size = math.ceil(len(flops) / args.chains)
+    size = math.ceil(total / args.chains)
+    first = max(size - args.reserve_first, 0)
+    rest = math.ceil((len(flops) - first) / (args.chains - 1)) if args.chains > 1 else 0
+    bounds = [0, first] + [first + rest * number for number in range(1, args.chains)]
+    bounds[-1] = len(flops)
     chains = []
     for number in range(args.chains):
-        band = flops[number * size:(number + 1) * size]
+        band = flops[bounds[number]:bounds[number + 1]]
         chains.append(keep_off_end(order_band(band, args.row_pitch), args.not_last))
 
     with open(args.order, "w") as out:

@@ -158,7 +158,8 @@ close $all_flops
 close $core_flops
 exec $::env(PYTHON) $::env(FLOW_DIR)/scripts/scan_chains.py \
   $results/scan_core.csv $results/scan_plan.csv $results/scan_plan.txt \
-  --chains 8 --limit $chain_limit --not-last {stage_q[0]} >@ stdout
+  --chains 8 --limit $chain_limit --not-last {stage_q[0]} \
+  --reserve-first [llength $register_flops] >@ stdout
 
 set chains [dict create]
 set plan [open $results/scan_plan.csv]

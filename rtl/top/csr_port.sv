@@ -11,6 +11,9 @@ module csr_port
   input  logic                                rst_n,
   input  logic                                csr_clk,
   input  logic                                csr_rst_n,
+  // Core reset on csr_clk: 0 from the fall of rst_n, released by two
+  // stages on csr_clk
+  input  logic                                core_rst_csr_n,
 
   // Register port pins
   input  logic                                csr_req,
@@ -48,6 +51,84 @@ module csr_port
   localparam int CLOSE_CYCLES = 16;
 
   // ------------------------------------------------------------------
+  // Register clock side: request
+  // ------------------------------------------------------------------
+
+  // csr_req and the fields are inputs on csr_clk with half the period as
+  // their budget. A request seen at one edge is taken at the next, so the
+  // fields are loaded a whole period after csr_req is seen and hold still
+  // until the core's acknowledge has been taken. The request to the core
+  // (creq_q) rises with them and falls as csr_ack rises.
+  logic        seen_q;
+  logic        creq_q;
+  logic        csr_ack_q;
+  logic        req_write_q;
+  logic [15:0] req_addr_q;
+  logic        req_start_q;
+  logic        cack_sync;
+  logic        ready_sync;
+  logic        core_ok;
+  logic        taken;
+  logic        ack_q;      // core side, below
+  logic        ready_q;    // core side, below
+
+  // The core's acknowledge and readiness are taken on csr_clk through two
+  // stages each, both cleared by a core reset, so that neither survives it.
+  sync_cell #(
+    .STAGES (2)
+  ) u_ack_sync (
+    .clk   (csr_clk),
+    .rst_n (csr_rst_n & core_rst_csr_n),
+    .d     (ack_q),
+    .q     (cack_sync)
+  );
+
+  sync_cell #(
+    .STAGES (2)
+  ) u_ready_sync (
+    .clk   (csr_clk),
+    .rst_n (csr_rst_n & core_rst_csr_n),
+    .d     (ready_q),
+    .q     (ready_sync)
+  );
+
+  // core_rst_csr_n falls with rst_n, so no acknowledge is raised once a core
+  // reset has begun, nor until the core has left reset and map
+  // initialization again.
+  assign core_ok = core_rst_csr_n & ready_sync;
+  assign taken   = creq_q & cack_sync & core_ok;
+
+  always_ff @(posedge csr_clk) begin
+    if (!csr_rst_n) begin
+      seen_q    <= 1'b0;
+      creq_q    <= 1'b0;
+      csr_ack_q <= 1'b0;
+    end else begin
+      seen_q <= csr_req & ~seen_q & ~creq_q & ~csr_ack_q & ~cack_sync;
+      if (seen_q) begin
+        creq_q <= 1'b1;
+      end else if (taken) begin
+        creq_q <= 1'b0;
+      end
+      // An acknowledge once raised stays until the requester has dropped
+      // csr_req and the core has dropped its own, whatever the core's reset.
+      if (taken) begin
+        csr_ack_q <= 1'b1;
+      end else if (!csr_req && !cack_sync) begin
+        csr_ack_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge csr_clk) begin
+    if (seen_q) begin
+      req_write_q <= csr_write;
+      req_addr_q  <= csr_addr;
+      req_start_q <= csr_wdata[0];
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Core side handshake
   // ------------------------------------------------------------------
 
@@ -58,14 +139,15 @@ module csr_port
   ) u_req_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (csr_req),
+    .d     (creq_q),
     .q     (req_sync)
   );
 
-  // The request fields are held by the requester while csr_req is
-  // high, so they are sampled once the synchronized request is seen.
+  // The request fields were loaded on csr_clk before creq_q rose and hold
+  // until it falls, so they are sampled once the synchronized request is
+  // seen. A request still high after a core reset is performed again, since
+  // its acknowledge was not raised.
   logic        command_q;
-  logic        ack_q;
   logic        write_q;
   logic [15:0] addr_q;
   logic        start_bit_q;
@@ -78,6 +160,7 @@ module csr_port
     if (!rst_n) begin
       command_q <= 1'b0;
       ack_q     <= 1'b0;
+      ready_q   <= 1'b0;
     end else begin
       command_q <= sample;
       if (command_q) begin
@@ -85,14 +168,15 @@ module csr_port
       end else if (!req_sync) begin
         ack_q <= 1'b0;
       end
+      ready_q <= ~init_busy;
     end
   end
 
   always_ff @(posedge clk) begin
     if (sample) begin
-      write_q <= csr_write;
-      addr_q  <= csr_addr;
-      start_bit_q <= csr_wdata[0];
+      write_q     <= req_write_q;
+      addr_q      <= req_addr_q;
+      start_bit_q <= req_start_q;
     end
   end
 
@@ -289,33 +373,18 @@ module csr_port
   end
 
   // ------------------------------------------------------------------
-  // Register clock side
+  // Register clock side: acknowledge and read data
   // ------------------------------------------------------------------
 
-  logic ack_sync;
-  logic csr_ack_q;
+  // rdata_q is stable from before ack_q rises until the next request,
+  // so it is taken with the acknowledge.
   logic [31:0] csr_rdata_q;
 
-  sync_cell #(
-    .STAGES (2)
-  ) u_ack_sync (
-    .clk   (csr_clk),
-    .rst_n (csr_rst_n),
-    .d     (ack_q),
-    .q     (ack_sync)
-  );
-
-  // rdata_q is stable from before ack_q rises until the next request,
-  // so it is taken on the rising edge of the synchronized ack.
   always_ff @(posedge csr_clk) begin
     if (!csr_rst_n) begin
-      csr_ack_q   <= 1'b0;
       csr_rdata_q <= '0;
-    end else begin
-      csr_ack_q <= ack_sync;
-      if (ack_sync && !csr_ack_q) begin
-        csr_rdata_q <= rdata_q;
-      end
+    end else if (taken) begin
+      csr_rdata_q <= rdata_q;
     end
   end
 

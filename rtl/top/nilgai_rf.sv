@@ -108,6 +108,17 @@ module nilgai_rf
     .rst_n_out (csr_reset_n)
   );
 
+  // The core reset seen on csr_clk, so that the register port's csr_clk side
+  // raises no acknowledge once a core reset has begun
+  logic core_rst_csr_n;
+
+  reset_sync u_core_reset_csr (
+    .clk       (csr_core_clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_csr_n)
+  );
+
   // Slice resets, one register per column
   logic [COLUMNS-1:0] slice_rst_q;
 
@@ -355,6 +366,7 @@ module nilgai_rf
     .rst_n            (core_rst_n),
     .csr_clk          (csr_core_clk),
     .csr_rst_n        (csr_reset_n),
+    .core_rst_csr_n   (core_rst_csr_n),
     .csr_req          (csr_req),
     .csr_write        (csr_write),
     .csr_addr         (csr_addr),
