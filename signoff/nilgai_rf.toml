@@ -28,7 +28,6 @@ sdc  = ["constraints/nilgai_rf/shift.sdc"]
 # ------------------------------------------------------------------------------
 
 [timing]
-depth_derates = "the slice's timing views carry the slice's own 5% early and late derates in their arcs, so the top sets a derate of 1.0 on the rf_slice cell and derates everything else by 5%"
 # shift_ph0 forwarded to the tester
 [[timing.clock]]
 name           = "test_ph0_out"

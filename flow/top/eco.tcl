@@ -209,20 +209,20 @@ proc pin_slack {pin delay} {
   return $worst
 }
 
-# The band cells are chosen for a whole pair at global route, by its worst
-# pins, and a few pins of a pair end under the hold margin while their setup
-# has over 100 ps. Each such pin's own cell tries the slower candidates in
-# turn and keeps the first that brings its hold to the margin with setup
-# above setup_margin; the slots fit the widest candidate, so the wires only
-# need to reach the new pins.
-proc pad_band_cells {margin setup_margin} {
-  global band_candidates scenes
+# Band cells that drive the end of a path under the margin in any scene
+proc band_cells_at_ends {delay margin} {
+  global scenes
   set cells [dict create]
   foreach scene $scenes {
-    foreach path [find_timing_paths -path_delay min -corner $scene -slack_max $margin \
+    foreach path [find_timing_paths -path_delay $delay -corner $scene -slack_max $margin \
                     -group_path_count 100000 -endpoint_path_count 1] {
       set end [get_property $path endpoint]
-      set net [[sta::sta_to_db_pin $end] getNet]
+      set term [sta::sta_to_db_pin $end]
+      if {$term eq "NULL"} {
+        set term [[ord::get_db_block] findBTerm [get_full_name $end]]
+      }
+      if {$term eq "NULL"} { continue }
+      set net [$term getNet]
       if {$net eq "NULL"} { continue }
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -232,8 +232,20 @@ proc pad_band_cells {margin setup_margin} {
       }
     }
   }
+  return [dict keys $cells]
+}
+
+# The band cells are chosen for a whole pair at global route, by its worst
+# pins, and a few pins of a pair end under the hold margin while their setup
+# has over 100 ps. Each such pin's own cell tries the slower candidates in
+# turn and keeps the first that brings its hold to the margin with setup
+# above setup_margin; the slots fit the widest candidate, so the wires only
+# need to reach the new pins.
+proc pad_band_cells {margin setup_margin} {
+  global band_candidates
+  set cells [band_cells_at_ends min $margin]
   set changed 0
-  foreach name [dict keys $cells] {
+  foreach name $cells {
     set cell [get_cells $name]
     set pin [get_pins $name/Y]
     set original [get_property $cell ref_name]
@@ -261,7 +273,40 @@ proc pad_band_cells {margin setup_margin} {
       puts [format "eco: band cell %s keeps %s, hold %.1f ps" $name $original [pin_slack $pin min]]
     }
   }
-  puts "eco: $changed of [dict size $cells] band cells under the hold margin changed"
+  puts "eco: $changed of [llength $cells] band cells under the hold margin changed"
+}
+
+# With the slices' views derated, some write data pins of a pair that took a
+# slow cell for its worst hold pin miss setup by a few ps. Each such pin's
+# own cell tries the faster candidates in turn, as long as its hold keeps
+# hold_margin, and stops at the first that brings setup to setup_margin.
+proc unpad_band_cells {setup_margin hold_margin} {
+  global band_candidates
+  set cells [band_cells_at_ends max $setup_margin]
+  set changed 0
+  foreach name $cells {
+    set cell [get_cells $name]
+    set pin [get_pins $name/Y]
+    set original [get_property $cell ref_name]
+    set start [lsearch -exact $band_candidates $original]
+    if {$start <= 0} { continue }
+    unset_dont_touch $cell
+    set kept $original
+    foreach candidate [lreverse [lrange $band_candidates 0 [expr {$start - 1}]]] {
+      replace_cell $cell $candidate
+      if {[pin_slack $pin min] < $hold_margin} { break }
+      set kept $candidate
+      if {[pin_slack $pin max] >= $setup_margin} { break }
+    }
+    replace_cell $cell $kept
+    set_dont_touch $cell
+    if {$kept ne $original} {
+      incr changed
+    }
+    puts [format "eco: band cell %s %s -> %s, setup %.1f ps, hold %.1f ps" $name $original $kept \
+            [pin_slack $pin max] [pin_slack $pin min]]
+  }
+  puts "eco: $changed of [llength $cells] band cells under the setup margin changed"
 }
 
 # ------------------------------------------------------------------------------
@@ -354,6 +399,7 @@ foreach round {1 2} {
   if {$round == 1} {
     pad_band_cells 8 10
     repair_timing -hold -hold_missed_only -hold_margin 8 -setup_margin 10
+    unpad_band_cells 3 8
   }
 
   update_fence $block [$block findGroup top_logic]
