@@ -89,8 +89,10 @@ Start in functional mode:
 1. Run all three clocks with ``test_mode`` and ``scan_en`` at 0.
 2. Assert all three resets for at least four rising edges of each clock,
    then release them in any order.
-3. Wait for ``rd_req_ready`` or for bit 0 of ``STATUS``. The ports open 72
-   ``clk`` cycles after the internal release of ``rst_n``.
+3. Wait for ``rd_req_ready`` or for bit 0 of ``STATUS``. The ports open 73
+   ``clk`` cycles after the internal release of ``rst_n``, which is the
+   second rising edge of ``clk`` after ``rst_n`` rises, so ``rd_req_ready``
+   is first 1 after the 75th rising edge.
 
 Enter scan shift:
 
@@ -111,8 +113,8 @@ This order is required because the scan flops have no asynchronous reset
 and keep the shifted data until a reset is clocked in.
 
 Run BIST through the register port by writing 1 to bit 0 of ``BIST_CTRL``,
-then poll ``STATUS`` until bit 2 is 0, and read bit 5 and the
-``BIST_FAIL[s]`` registers. BIST takes about 2,650 ``clk`` cycles
+then poll ``STATUS`` until bit 2 is 0. Bit 4 is then 1, and bit 5 and the
+``BIST_FAIL[s]`` registers give the result. BIST takes about 2,650 ``clk`` cycles
 (2.5 us), and the register file's contents and allocation are lost. The
 request ports are not ready while it runs.
 

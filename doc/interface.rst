@@ -130,8 +130,8 @@ these rules that applies:
 The bank of a request is (reg[7:2] + warp) mod B, so conflicts are decided
 by bank and not by register. In rule 4 the marked port wins if it is among
 the requests. Otherwise the rotating priority decides. Its pointer is at
-port 0 in the first cycle after the internal release of the core reset and
-advances by one port in every cycle. The port at the pointer has the
+port 0 in the cycle after the internal release of the core reset (section 7)
+and advances by one port in every cycle. The port at the pointer has the
 highest priority, and the next ports follow in turn, wrapping from port 5
 to port 0.
 
@@ -155,10 +155,12 @@ Because a waiting port stays a candidate whether or not it presents a
 request in the cycle of the search, every waiting port is marked after at
 most five other ports. A port whose requests are dropped by rule 4 and
 presented again in the cycle after each drop is granted at the latest on
-its eleventh replay when only rule 4 drops requests. The protocol models
-show this bound to be tight at six ports, and give the bounds with map holds
-and out-of-range grants at fewer ports (Nilgai-RF Protocol Models,
-section 4). Replays dropped by rule 3 are not counted. The bound holds for
+its eleventh replay when only rule 4 drops requests, and the bound is tight
+when six ports contend. When five ports contend the bound is 9 replays. When
+two, three or four ports contend it is 1, 5 and 7 with rule 4 and
+out-of-range grants. With map holds as well, these three figures were
+checked only in arbiters of that many ports. Replays dropped by rule 3 are
+not counted. The bound holds for
 the port and not for one request, so a newer request of the same port that
 is granted first also ends the wait.
 
@@ -258,7 +260,9 @@ allocation is given below. Where the order is free, the table says so.
      - A request whose ``csr_ack`` has not risen when the core reset begins,
        or which is raised during it, is performed once the core has left
        reset and map initialization, even if it was performed before the
-       reset. A write can therefore take effect after the reset.
+       reset. A write can therefore take effect after the reset. An access
+       whose ``csr_ack`` has risen is complete. A core reset does not
+       perform it again, and ``csr_ack`` falls only after ``csr_req`` falls.
    * - A register port access across a register port reset
      - A request pending when ``csr_rst_n`` falls may or may not be
        performed. Its read data is lost. Every register read is free of side
@@ -310,8 +314,10 @@ follows:
 
 1. The requester drives ``csr_write``, ``csr_addr`` and ``csr_wdata`` and
    raises ``csr_req``, and holds all four stable until ``csr_ack`` is 1.
-2. The core samples them once the synchronized request is seen, performs
-   the access and raises its acknowledge.
+2. The register port takes ``csr_req`` at a rising edge of ``csr_clk`` and
+   the other three inputs at the next edge, so each can settle anywhere
+   within its budget. The core performs the access and raises its
+   acknowledge.
 3. ``csr_ack`` rises. For a read, ``csr_rdata`` holds the data while
    ``csr_ack`` is 1. For a write its value is not specified.
 4. The requester drops ``csr_req``.
@@ -368,8 +374,8 @@ each reset applied alone is listed below.
 ===============  ==========================================================================
 Reset            Effect when applied alone
 ===============  ==========================================================================
-``rst_n``        From the fourth rising edge of ``clk`` after ``rst_n`` falls, every ready, stall, response, ``alloc_done`` and ``alloc_error`` output and all read data are 0 until the ports open again. Every access in flight is dropped, an active reallocation ends, and the allocation table, free lists, drain tracking and registers return to their reset values. After the release the maps are initialized, and the ports open 72 ``clk`` cycles after the internal release, which follows the rising edge of ``rst_n`` by the two synchronizer stages. The register port's ``csr_clk`` side is not affected.
-``csr_rst_n``    ``csr_ack`` and ``csr_rdata`` are 0 and the acknowledge synchronizer is cleared. The core side, its registers and all request traffic are not affected.
+``rst_n``        From the fourth rising edge of ``clk`` after ``rst_n`` falls, every ready, stall, response, ``alloc_done`` and ``alloc_error`` output and all read data are 0 until the ports open again. Every access in flight is dropped, an active reallocation ends, and the allocation table, free lists, drain tracking and registers return to their reset values. After the release the maps are initialized. The internal release is the second rising edge of ``clk`` after ``rst_n`` rises. The arbitration pointer is at port 0 in the cycle after it, and the ports open 73 cycles after it, so ready is first 1 after the 75th rising edge. The register port's ``csr_clk`` side keeps its request and acknowledge, and raises no acknowledge from the fall of ``rst_n`` until the core has left reset and map initialization.
+``csr_rst_n``    ``csr_ack`` and ``csr_rdata`` are 0, a request not yet acknowledged is dropped and the synchronizers on ``csr_clk`` are cleared. The core side, its registers and all request traffic are not affected.
 ``test_rst_n``   The test clock divider stops, so the shift phases and ``test_ph0_out`` stop, ``test_ph0_out`` at 0 from the first rising edge of ``test_clk`` after ``test_rst_n`` falls. Functional operation is not affected. After the release the divider starts on one ``test_clk`` edge or the next, so the phases must be found from ``test_ph0_out``.
 ===============  ==========================================================================
 
@@ -475,7 +481,7 @@ cycle in R5. Both read the entry in R3 and write it back in R4.
 After the slice's own reset register is released, and at the end of every
 BIST, the slice's BIST engine writes the default map entries (entry w has
 field 0 = {1, w} and fields 1 to 3 = 0) in exactly 64 cycles. The top keeps
-its ports closed for 72 cycles after its own reset release, so no grant
+its ports closed for 73 cycles after its own reset release, so no grant
 arrives during that time.
 
 A BIST starts on the rising edge of ``bist_start`` and runs March C- over

@@ -197,6 +197,11 @@ ports rule 4 alone gives 4, and at four ports 6, against 5 and 7 with
 them. The bounds at five and six ports are therefore lower limits for a
 bank that also sees map operations and out-of-range requests.
 
+The runs at two to five ports model arbiters of that many ports, whose
+pointer rotates over those ports alone, so their figures (8 at five ports,
+and 4 and 6 with rule 4 alone at three and four) are not the block's, whose
+pointer rotates over all six ports also when some are idle.
+
 5. Decisions
 ============
 
@@ -384,7 +389,7 @@ the model again.
 The models leave out the points below.
 
 * Core reset, BIST and their abort of a reallocation.
-* The register port, map initialization and the 72-cycle start.
+* The register port, map initialization and the 73-cycle start.
 * Row-in-slot addressing and the eight map replicas (one replica is
   modelled, because all eight receive the same grants).
 * In the pipeline model, accesses by warp 1 and to segment 3, and

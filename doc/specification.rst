@@ -184,9 +184,11 @@ the mark.
 
 The arbiter model gives a tight bound on the replays of a port that presents
 every dropped request again in the next cycle. With only bank conflicts
-dropping requests, the bound is 11 replays at six ports and 8 at five. At
-two, three and four ports, with map holds and out-of-range grants offered as
-well, it is 1, 5 and 7 (Nilgai-RF Protocol Models, section 4). The bound
+dropping requests, the bound is 11 replays when six ports contend and 9 when
+five do. When two, three or four ports contend it is 1, 5 and 7 with rule 4
+and out-of-range grants. With map holds as well, these three figures were
+checked only in arbiters of that many ports (Nilgai-RF Protocol Models,
+section 4). The bound
 rests on a map operation holding its bank for exactly two cycles, so a
 change of that hold must be checked in the model again.
 
@@ -375,9 +377,11 @@ Map initialization is run by the slice's BIST engine and has no port. After
 the slice leaves reset, and at the end of every BIST, the engine writes entry
 w of all map macros at once, for w = 0 to 63, with field 0 = {1, w} and
 fields 1 to 3 = 0. This writes the default allocation in exactly 64 cycles.
-The top keeps every port not ready for 72 cycles (``INIT_CYCLES``) after its
-own reset release, which covers the two reset registers on the way to the
-slice and the 64 writes, so no grant is made during initialization.
+The top keeps every port not ready for 73 cycles after its own reset release
+(the internal release of Nilgai-RF Interface, section 7), the 72 cycles of
+``INIT_CYCLES`` and its ready register. This covers the two reset registers
+on the way to the slice and the 64 writes, so no grant is made during
+initialization.
 
 8. Test
 -------
@@ -406,13 +410,13 @@ Phase            Rising edge in 5 ns   Chains  Clocks
 ===============  ====================  ======  ====================
 
 A slice holds 2,190 flops, stitched into 8 chains of 274 (run
-rf_slice-place-2). The top's eight chains hold 3,738 flops, the longest 499,
-one under the limit of 500 (chain listing of the top placement at commit
-40d7808).
+rf_slice-place-2). The top's eight chains hold 3,735 flops, 466 or 467 each
+(chain listing of run nilgai_rf-route-16).
 
-The register port's 35 ``csr_clk`` flops are chained at the tail of top
+The register port's 57 ``csr_clk`` flops are chained at the tail of top
 chain 64, behind the ``clk`` flops, so no chain passes from a ``csr_clk``
-flop into a ``clk`` flop. ``scan_out[64]`` is therefore timed against
+flop into a ``clk`` flop. The placement's band for chain 64 is shortened by
+their number, so that the chains stay equal. ``scan_out[64]`` is therefore timed against
 ``csr_clk`` in ``func``. Left out of the chains, these flops had failed the
 floorplan check's scan coverage (run nilgai_rf-checks-1).
 
