@@ -63,8 +63,6 @@
       "+test=bist",
       "+test=bist_fault +bank_stuck=7:1:245:77:0 +bank_coupling=5:6:250:227:100 +map_stuck=2:3:58:27:0",
       "+test=resets",
-      "+test=csr_reset",
-      "+test=csr_fields",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2"
     ]

@@ -2091,6 +2091,9 @@ module nilgai_rf_bench
     wait_idle();
     csr_expect(CSR_STATUS, 32'h1, "STATUS after reallocation");
     csr_check_allocation(0, 63);
+
+    // Fields that settle late
+    run_csr_fields();
   endtask
 
   // ================================================================
@@ -2278,6 +2281,12 @@ module nilgai_rf_bench
     csr_check_counters();
     fill_warps(16, 23);
     read_warps(16, 23, 4 * num_banks + 4);
+
+    // Register accesses across a core reset, from cleared counters
+    wait_idle();
+    csr_write_reg(CSR_RANGE_READS, 32'h0);
+    model.range_reads = 0;
+    run_csr_reset();
   endtask
 
   // ================================================================
