@@ -15,7 +15,7 @@ case through the plan, step by step or by arithmetic. Rows DR-1 to DR-10
 come from the first review and rows DR-11 to DR-13 from a second review of
 the plan. Both reviews worked their cases at the plan's eight banks, and
 the Nilgai-RF Specification, section 4.3, repeats the reallocation cases at
-ten. Rows DR-14 to DR-37 are faults found during design, by placement and
+ten. Rows DR-14 to DR-40 are faults found during design, by placement and
 routing runs, by sign-off and the project's own checks, by the protocol
 models, by the testbench or by reasoning over the RTL. Every fix is part of
 the Nilgai-RF Specification, the Nilgai-RF Interface, the RTL or the flow.
@@ -482,6 +482,41 @@ or run that covers the case.
        modes, now to an 8 ps margin. Shift hold at FF is +5.5 ps (route-15;
        -2.0 ps on route-13, -0.002 ps on route-14).
      - Runs nilgai_rf-route-8 to nilgai_rf-route-15.
+   * - DR-38
+     - A register read whose ``csr_addr`` settles 3 ns after the ``csr_clk``
+       edge that raises ``csr_req``, inside its 5 ns budget, returns the
+       previous address's register. The core sampled the fields about two
+       ``clk`` periods after the request, and the constraints timed them
+       against no clock.
+     - high
+     - The ``csr_clk`` side takes ``csr_req`` at one edge and the fields at
+       the next, and the inputs are timed against ``csr_clk`` with 5 ns of
+       input delay (commit 0f71989).
+     - Bench run ``csr``, fields 0.5 to 4.9 ns after the edge (fails on the
+       RTL before the fix), and sign-off check slack.
+   * - DR-39
+     - A read of ``RANGE_READS`` pending when ``rst_n`` falls is
+       acknowledged in reset or initialization with the count from before
+       the reset, and a BIST start so acknowledged never runs. A held,
+       acknowledged request sees ``csr_ack`` fall during the reset and is
+       performed again once the ports open, so a BIST start runs twice.
+     - high
+     - A reset synchronizer takes ``rst_n`` onto ``csr_clk`` and blocks the
+       acknowledge until the core has left reset and initialization, and
+       ``csr_ack`` stays 1 until ``csr_req`` and the core's acknowledge have
+       fallen (commit 0f71989).
+     - Bench run ``resets``, the reset swept over the access and over the
+       held request after the acknowledge, for reads and BIST starts (fails
+       on the RTL before the fix).
+   * - DR-40
+     - The top set a derate of 1.0 on the slices' timing views, which carry
+       no derate of their own, so every path into or out of a slice was
+       timed without OCV on the slice's arcs.
+     - high
+     - The views take the 5% derates like every other cell (commit
+       cab0a2c), and the ECO gives band cells with little setup a faster
+       candidate.
+     - Run nilgai_rf-route-16, sign-off check slack.
 
 2. Points without a failing case
 --------------------------------

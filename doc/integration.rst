@@ -17,16 +17,15 @@ and holds 320 KB. The chip sees only the top level. Its ports and their
 behaviour are specified in the Nilgai-RF Interface, and its sizes, budgets
 and floorplan in the Nilgai-RF Specification.
 
-The outline below is that of the routed top (run nilgai_rf-route-15), built
+The outline below is that of the routed top (run nilgai_rf-route-16), built
 around the routed slice of 251.262 x 128.25 um. The power figures rest on
 the planned macro power and are estimates. The hand-off LEF and the
 sign-off reports of a build carry the final figures.
 
 The block is not yet signed off. The slice passes sign-off (run
-rf_slice-signoff-4). The routed top passes sign-off's electrical checks
-and misses hold at FF by under 1 ps on the straight write data into
-slice 2 and on one grant bit in shift (section 8). The open items are listed in the Nilgai-RF
-Specification, section 13.
+rf_slice-signoff-5). The routed top meets setup and hold in both modes at
+every corner and passes sign-off's electrical checks (section 8). The open
+items are listed in the Nilgai-RF Specification, section 13.
 
 2. Outline and pins
 -------------------
@@ -199,25 +198,26 @@ have their pin shape and no wire.
 ----------
 
 The slice's figures come from its whole sign-off run rf_slice-signoff-5 and
-the top's from sign-off's timing of route-15 (run nilgai_rf-route-15),
-both with extracted parasitics and 5% derates. The slice's worst slack in
-each mode and corner is listed below in ps.
+the top's from sign-off's timing of route-16 (run nilgai_rf-route-16),
+both with extracted parasitics and 5% derates on every cell, the slices'
+timing views at the top included. The worst slack in each mode and corner
+is listed below in ps.
 
 ======  ======  ==========  =========  ==========  =========
 Mode    Corner  Slice       Slice      Top         Top
                 setup       hold       setup       hold
 ======  ======  ==========  =========  ==========  =========
-func    SS      +46.3       +37.4      +14.4       +27.3
-func    TT      +121.8      +19.5      +139.9      +17.0
-func    FF      +158.8      +8.2       +201.3      +3.0
-shift   SS      +175.6      +37.4      +219.0      +27.4
-shift   TT      +282.0      +19.5      +430.8      +17.0
-shift   FF      +340.7      +8.2       +549.7      +5.5
+func    SS      +46.3       +37.4      +2.8        +22.1
+func    TT      +121.8      +19.5      +134.4      +14.1
+func    FF      +158.8      +8.2       +198.0      +0.7
+shift   SS      +175.6      +37.4      +105.6      +27.2
+shift   TT      +282.0      +19.5      +393.5      +17.2
+shift   FF      +340.7      +8.2       +539.2      +4.3
 ======  ======  ==========  =========  ==========  =========
 
-The top's closest hold ends at FF are a slice scan input into slice 2 (func)
-and one grant slot bit into slice 0 (shift); its setup at SS ends on the
-request registers.
+The top's closest ends are the straight write data into slice 2 (hold at
+FF) and into slice 7 (setup at SS) in func, and one grant slot bit into
+slice 4 (hold at FF) in shift.
 
 The static drop of each level is listed below as a share of the supply.
 Sign-off reads each level at its workload's power. The project's own drop

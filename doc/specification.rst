@@ -803,15 +803,10 @@ derived from its run, with the eight slices and its own cells over the die
 (section 9.2).
 
 The slice passes sign-off (run rf_slice-signoff-5). The top's layout of
-record is route-15 (run nilgai_rf-route-15): sign-off meets setup and hold
-in both modes at every corner (+14.4 ps setup at SS, +3.0 ps hold at FF)
-and its electrical checks pass. Its whole sign-off run (run
-nilgai_rf-signoff-3) passed every check that ended, the drop (1.30% and
-1.26%), DRC, LVS and routing among them; the placement check gave no
-verdict (the legality step stopped with an internal error), and the
-shift-mode timing audit had not ended. The project's own checks pass on
-both layouts, flat timing across the hierarchy included (run
-own-checks-5).
+record is route-16 (run nilgai_rf-route-16), built after the third change
+with the slices' timing views derated by 5% at the top like every other
+cell. Sign-off meets setup and hold in both modes at every corner (+2.8 ps
+setup at SS, +0.7 ps hold at FF) and its electrical checks pass.
 
 The open items at freeze are listed below.
 
@@ -839,3 +834,11 @@ instantiated from the kit, as the clock muxes are, so that synthesis keeps
 the mux and adds no path from the pin around the synchronizer. The function
 is unchanged, and the bench passes all its runs. Sign-off's crossings check
 passes on the rebuilt top (run nilgai_rf-route-5).
+
+A third RTL change followed, with two failing bench cases of the register
+port as its reason: fields that settle late in their budget were taken
+stale, and a core reset raised or dropped ``csr_ack`` under a request and
+performed an acknowledged access again. Commit 0f71989 takes the request
+and its fields on ``csr_clk`` and holds the acknowledge across a core reset
+(Nilgai-RF Interface, sections 4, 6.1 and 7). Bench runs ``csr`` and
+``resets`` fail on the RTL before it and pass after it.
