@@ -16,7 +16,7 @@ nilgai_rf,setup_slack_ns,-0.054194
 nilgai_rf,synth_cells,20796
 nilgai_rf,timed_endpoints,30943
 nilgai_rf,wire_length_um,645574
-rf_slice,bench_cycles,2579
+rf_slice,bench_cycles,2600
 rf_slice,bench_read_latency_cycles,6
 rf_slice,bench_reads_per_cycle,4
 rf_slice,bench_writes_per_cycle,2
@@ -27,7 +27,7 @@ rf_slice,excepted_endpoints,0
 rf_slice,exceptions,4
 rf_slice,hold_slack_ns,0.008239
 rf_slice,period_ns,0.943
-rf_slice,power_mw,74.9563
+rf_slice,power_mw,74.8686
 rf_slice,setup_slack_ns,0.046284
 rf_slice,synth_cells,10364
 rf_slice,timed_endpoints,13404
