@@ -33,7 +33,9 @@ design,bench,coverage,mutants,gatesim``, 58 minutes): all five pass, with
 draw. The one survivor, a lost reset of bank 2's R3 valid, is the one of
 earlier runs (Nilgai-RF Specification, section 13).
 
-Figures: setup +46.3 ps, hold +8.2 ps, 74.87 mW (74.96 before; the
-workload now takes 2,600 cycles against 2,579, from the changed register
-port accesses), drop 0.66%. ``--record`` wrote the two changed figures to
+Figures: setup +46.3 ps, hold +8.2 ps, 74.87 mW (74.96 before), drop
+0.66%. The workload run now takes 2,600 cycles against 2,579, which
+matches two register port accesses each taking one ``csr_clk`` period
+(about 10.6 cycles) longer since commit 0f71989; the power figure follows
+the longer run. ``--record`` wrote the two changed figures to
 ``runs/signoff.csv``.
