@@ -1797,6 +1797,59 @@ module nilgai_rf_bench
     fill_warps(0, 63);
     read_warps(0, 63, 4 * 4 * num_banks);
     csr_check_counters();
+
+    lost_reads_by_group();
+  endtask
+
+  // Every warp in turn gives up a segment while a read port of its own reads
+  // that segment in every cycle until alloc_done. Each warp has its own
+  // allocation entry, so a donor served late shows only in its own reads: a
+  // read granted after the segment's clear must still return the old data
+  // or rd_rsp_error. The group then grows back, and the new
+  // registers are written during the grow and read after it.
+  task automatic lost_reads_by_group();
+    int low;
+    int target;
+    int first;
+
+    for (first = 0; first + READ_PORTS <= 64; first += READ_PORTS) begin
+      low = 4 * num_banks;
+      for (int w = first; w < first + READ_PORTS; w++)
+        if (model.segments[w] < low)
+          low = model.segments[w];
+      if (low == 0) begin
+        bench_error($sformatf("lost reads: warps %0d-%0d hold no segment", first, first + READ_PORTS - 1));
+        continue;
+      end
+      target = low - 1;
+
+      // Shrink with the lost segment read on all four ports
+      alloc_submit(first, READ_PORTS, target);
+      for (int i = 0; !alloc_idle(); i++) begin
+        for (int p = 0; p < READ_PORTS; p++)
+          if (queued(p) == 0)
+            void'(submit(p, first + p, 4 * target + (i + p) % 4));
+        @(tick_event);
+      end
+      wait_idle();
+      bench_check(alloc_last_error == 0,
+                  $sformatf("lost reads: shrink of warps %0d-%0d to %0d segments refused", first,
+                            first + READ_PORTS - 1, target));
+
+      // Grow back, writing the new registers from the take on
+      alloc_submit(first, READ_PORTS, low);
+      while (alloc_state != 2 && !alloc_idle())
+        @(tick_event);
+      for (int w = first; w < first + READ_PORTS; w++)
+        for (int r = 0; r < 4; r++)
+          void'(submit(READ_PORTS + r % 2, w, 4 * target + r, rand_word()));
+      wait_idle();
+      bench_check(alloc_last_error == 0,
+                  $sformatf("lost reads: grow of warps %0d-%0d to %0d segments refused", first,
+                            first + READ_PORTS - 1, low));
+      read_warps(first, first + READ_PORTS - 1, 4 * low);
+    end
+    csr_check_allocation(0, 63);
   endtask
 
   task automatic dr1_case(int donor, int grower);
