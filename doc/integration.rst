@@ -189,8 +189,8 @@ under three names.
 abstract against its GDS in KLayout (outline, and every pin rectangle on
 metal of its layer with its label), and each slow Liberty view in OpenSTA
 beside the level's final netlist and slow SPEF (same pins and directions,
-every loaded driver annotated). On route-15 both levels pass (record
-``runs/handoff-1.rst``). The top's 31 pins ``csr_wdata[31:1]`` reach no
+every loaded driver annotated). On route-16 both levels pass (record
+``runs/handoff-2.rst``). The top's 31 pins ``csr_wdata[31:1]`` reach no
 logic, since the register port reads only bit 0 of the write data; they
 have their pin shape and no wire.
 
@@ -227,14 +227,14 @@ grid and sums the levels at 1.25 times the power against the 3% limit.
 ======================  =========  =========  ==========================
 Figure                  VDD        VSS        Run
 ======================  =========  =========  ==========================
-Slice, sign-off, func   0.66%      0.65%      rf_slice-signoff-5
-Top, sign-off, func     1.30%      1.26%      nilgai_rf-signoff-3
-Slice, own, func        0.35%      0.32%      own-checks-5 (route-15)
-Top, own, func          0.99%      0.85%      own-checks-5 (route-15)
-Sum, own, func, 1.25x   1.67%      1.45%      own-checks-5 (route-15)
-Slice, own, shift       0.07%      0.06%      own-checks-5 (route-15)
-Top, own, shift         0.15%      0.14%      own-checks-5 (route-15)
-Sum, own, shift, 1.25x  0.27%      0.25%      own-checks-5 (route-15)
+Slice, sign-off, func   0.66%      0.65%      rf_slice-signoff-6
+Top, sign-off, func     1.30%      1.26%      nilgai_rf-signoff-4
+Slice, own, func        0.35%      0.32%      own-checks-6 (route-16)
+Top, own, func          0.99%      0.84%      own-checks-6 (route-16)
+Sum, own, func, 1.25x   1.67%      1.45%      own-checks-6 (route-16)
+Slice, own, shift       0.07%      0.06%      own-checks-6 (route-16)
+Top, own, shift         0.14%      0.12%      own-checks-6 (route-16)
+Sum, own, shift, 1.25x  0.26%      0.23%      own-checks-6 (route-16)
 ======================  =========  =========  ==========================
 
 The own run charges the slice at its own drop run's 30.3 mW and the top

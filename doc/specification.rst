@@ -806,7 +806,12 @@ The slice passes sign-off (run rf_slice-signoff-5). The top's layout of
 record is route-16 (run nilgai_rf-route-16), built after the third change
 with the slices' timing views derated by 5% at the top like every other
 cell. Sign-off meets setup and hold in both modes at every corner (+2.8 ps
-setup at SS, +0.7 ps hold at FF) and its electrical checks pass.
+setup at SS, +0.7 ps hold at FF) and its electrical checks pass. Its whole
+sign-off run (run nilgai_rf-signoff-4) passed every check but placement,
+whose legality step stopped with an internal error of the tool in its
+fence check; the drop is 1.30% and 1.26%. The project's own checks pass on
+both layouts, flat timing across the hierarchy included (run
+own-checks-6).
 
 The open items at freeze are listed below.
 

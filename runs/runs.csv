@@ -57,3 +57,4 @@ rf_slice-signoff-5,rf_slice,signoff,46.3,0.0,8.2,0,0,32224.4,c312ba2,whole sign-
 nilgai_rf-signoff-3,nilgai_rf,signoff,14.4,0.0,3.0,,0,4618.1,714502e,whole sign-off of route-15 at -j 10 with --record: every check that ended passed (lock to power; slack 42/42; electrical; DRC; LVS; mutants); shift-mode timing audit not ended at session close; run beside it: ir 1.30%/1.26% pass; routing pass; levels pass; placement legality gave no verdict (check_placement index error)
 nilgai_rf-route-16,nilgai_rf,eco,8.0,0.0,5.4,0,0,4457.0,cab0a2c,register port takes its fields on csr_clk and holds its acknowledge across a core reset; slices derated 5% at the top; ECO band cells faster where setup is under 3 ps (303) and slower where hold is under 8 ps (629); 35085 cells; sign-off slack and electrical pass: setup +2.8 ps SS; hold +0.7 ps FF; shift hold +4.3 ps FF
 rf_slice-signoff-6,rf_slice,signoff,46.3,0.0,8.2,0,0,32224.4,74853f0,whole sign-off of the rebuilt slice: SIGNOFF PASS with 29 checks; bench coverage gatesim and mutants run again at 2ace9a7 (all pass; survivor 98 as before); 74.87 mW
+nilgai_rf-signoff-4,nilgai_rf,signoff,2.8,0.0,0.7,,0,4457.0,bfbe402,whole sign-off of route-16 at -j 10 with --record: SIGNOFF OPEN with 28 passed; placement legality open (tool row: check_placement index error in its fence check); ir 1.30%/1.26%; mutants 29 of 30 (survivors 15 and 99; 99 caught at dce3ba2 by --only mutants)
