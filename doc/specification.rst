@@ -348,7 +348,7 @@ of each reset is listed below.
 ==============  ===============================================================
 Reset           Effect
 ==============  ===============================================================
-``rst_n``       Drops every access in flight, ends any reallocation, returns the allocation table, free lists and drain tracking to the default, then initializes the maps. The ports stay closed until the initialization has ended (section 7).
+``rst_n``       Drops every access in flight, ends any reallocation, returns the allocation table, free lists and drain tracking to the default, then initializes the maps. The ports stay closed until the initialization has ended (section 7). A second ``reset_sync`` on ``csr_clk`` keeps the register port from acknowledging in that time.
 ``csr_rst_n``   Resets the ``csr_clk`` side of the register port handshake only.
 ``test_rst_n``  Resets the test clock divider only.
 ==============  ===============================================================
