@@ -120,7 +120,7 @@ reason = "four-phase request from the register port's csr_clk side, two stages o
 [[crossing]]
 scheme = "qualified"
 from   = ["u_csr_port.req_write_q*", "u_csr_port.req_addr_q*", "u_csr_port.req_start_q*"]
-reason = "loaded on csr_clk an edge before creq_q rises and held until it falls, sampled once the synchronized request is seen"
+reason = "loaded at the csr_clk edge at which creq_q rises and held until it falls; one core period bounds the path (set_max_delay 943), and clk samples the fields only after two synchronizer stages have passed creq_q"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -130,7 +130,7 @@ reason = "core acknowledge and core readiness into two stages each on csr_clk"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_csr_port.rdata_q*"]
-reason = "held from before ack_q rises, taken with the acknowledge once the synchronized ack_q is seen"
+reason = "loaded at the clk edge at which ack_q rises and held until it falls; one core period bounds the path (set_max_delay 943), and csr_clk samples the data only after two synchronizer stages have passed ack_q"
 
 [[crossing]]
 scheme = "static"

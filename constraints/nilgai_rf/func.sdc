@@ -61,15 +61,17 @@ set_input_delay  {*}$register -max 5000 $csr_inputs
 set_input_delay  {*}$register -min 0    $csr_inputs
 
 # The core's acknowledge (ack_q) and readiness (ready_q) enter synchronizers on
-# csr_clk, and the read data that the acknowledge qualifies is held from before
-# ack_q rises. One core period keeps the data ahead of the synchronized
-# acknowledge.
+# csr_clk. The read data that the acknowledge qualifies is loaded at the clk
+# edge at which ack_q rises and held until it falls; csr_clk samples it only
+# after two synchronizer stages have passed ack_q. One core period bounds the
+# data path.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks csr_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks csr_clk]
 
-# The request to the core (creq_q) enters a synchronizer on clk, and the fields
-# that it qualifies are loaded on csr_clk an edge before it rises and held until
-# it falls. One core period keeps them ahead of the synchronized request.
+# The request to the core (creq_q) enters a synchronizer on clk. The fields
+# that it qualifies are loaded at the csr_clk edge at which creq_q rises and
+# held until it falls; clk samples them only after two synchronizer stages
+# have passed creq_q. One core period bounds the data path.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks csr_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks clk]
 

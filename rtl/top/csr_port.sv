@@ -143,10 +143,10 @@ module csr_port
     .q     (req_sync)
   );
 
-  // The request fields were loaded on csr_clk before creq_q rose and hold
-  // until it falls, so they are sampled once the synchronized request is
-  // seen. A request still high after a core reset is performed again, since
-  // its acknowledge was not raised.
+  // The request fields are loaded at the csr_clk edge at which creq_q rises
+  // and held until it falls, so they are sampled once two synchronizer
+  // stages have passed the request. A request still high after a core reset
+  // is performed again, since its acknowledge was not raised.
   logic        command_q;
   logic        write_q;
   logic [15:0] addr_q;
@@ -376,8 +376,9 @@ module csr_port
   // Register clock side: acknowledge and read data
   // ------------------------------------------------------------------
 
-  // rdata_q is stable from before ack_q rises until the next request,
-  // so it is taken with the acknowledge.
+  // rdata_q is loaded at the clk edge at which ack_q rises and held until
+  // it falls, so it is taken once two synchronizer stages have passed the
+  // acknowledge.
   logic [31:0] csr_rdata_q;
 
   always_ff @(posedge csr_clk) begin

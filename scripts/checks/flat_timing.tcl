@@ -36,8 +36,7 @@ read_spef $::env(FLAT_TOP_SPEF)
 
 # The port budgets' helper picks its reference register from the clock
 # arrivals it finds, so the constraints are read once the wires are, as
-# sign-off reads them. The flat netlist has no slice cell, so the lines that
-# keep the slice views' arcs from a second derate match nothing here.
+# sign-off reads them.
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
 }
